@@ -1,0 +1,327 @@
+Mattoon-P2P interface
+=====================
+
+Mattoon-P2P sits between four x16 ingress ports and the switch fabric. Each port has one slice. A slice steers request headers to fabric ports through 16 programmable windows, splits them where a window or an interleave granule ends, and merges the completions of split reads back into address order before they return to the port. The top level holds the configuration unit, tag-release collection and the completion timeout tracker.
+
+This note gives what is seen at the ports and registers. It is the reference for the testbench and for integration. Header layouts are the packed structures of ``mattoon_pkg`` (most significant field first).
+
+Conventions
+-----------
+
+- Every port is sampled on the rising edge of ``clk_core``, except ``clk_ref`` and ``rst_ref_n``.
+- A valid/ready transfer happens on an edge where both are high. A port never drops valid before the transfer, and the header does not change while valid waits.
+- Credit ports carry one-cycle pulses. A pulse grants one header or one beat.
+- Addresses and lengths count in dwords. Address bits 1:0 are never carried. Byte counts count whole dwords (4 bytes each), and the port's transaction layer applies the first and last byte enables of the original request, which it keeps for its own completion checks.
+- A "cycle" of latency is one ``clk_core`` period. Latency is counted between the edge that transfers an item in and the edge that first presents the result.
+
+Top ports
+---------
+
+Per port ``p`` from 0 to 3. The slice has the same ports without the digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``req{p}_valid``, ``req{p}_hdr``
+     - in
+     - 1, 192
+     - request header (``req_hdr_t``)
+   * - ``req{p}_ready``
+     - out
+     - 1
+     - the slice accepts a header this cycle
+   * - ``req{p}_np_ready``
+     - out
+     - 1
+     - the port may present a read; registered
+   * - ``fab_req{p}_valid``, ``fab_req{p}_hdr``
+     - out
+     - 1, 208
+     - steered header (``fab_req_hdr_t``), one cycle a header
+   * - ``fab_req{p}_credit``
+     - in
+     - 1
+     - one posted (write) header credit
+   * - ``fab_req{p}_np_credit``
+     - in
+     - 1
+     - one non-posted (read) header credit
+   * - ``fab_link{p}_ready``
+     - out
+     - 1
+     - the slice is out of reset and its credit counters are initialised
+   * - ``fab_cpl{p}_valid``, ``fab_cpl{p}_hdr``, ``fab_cpl{p}_data``
+     - in
+     - 1, 128, 512
+     - completion beat from the fabric (``fab_cpl_hdr_t``)
+   * - ``fab_cpl{p}_credit``
+     - out
+     - 1
+     - one completion beat credit
+   * - ``cpl{p}_valid``, ``cpl{p}_hdr``, ``cpl{p}_data``
+     - out
+     - 1, 128, 512
+     - completion beat to the port (``cpl_hdr_t``)
+   * - ``cpl{p}_dw_en``
+     - out
+     - 16
+     - enabled dword lanes of the beat
+   * - ``cpl{p}_sop``, ``cpl{p}_eop``
+     - out
+     - 1, 1
+     - first and last beat of the request's completion
+   * - ``cpl{p}_ready``
+     - in
+     - 1
+     - the port takes the beat
+
+Shared ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1.0 GHz core clock
+   * - ``clk_ref``
+     - in
+     - 100 MHz reference, asynchronous to ``clk_core``
+   * - ``rst_core_n``, ``rst_ref_n``
+     - in
+     - active-low resets of each domain, asserted asynchronously
+   * - ``cfg_in_valid``, ``cfg_in_data[63:0]``, ``cfg_in_ready``
+     - in, in, out
+     - configuration packets in
+   * - ``cfg_out_valid``, ``cfg_out_data[63:0]``, ``cfg_out_ready``
+     - out, out, in
+     - acknowledgements, read data and timeout events out
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - scan shift enable and test mode, both low in functional use
+   * - ``scan_in[53:0]``, ``scan_out[53:0]``
+     - in, out
+     - chains 0 to 5 belong to the top, chains 6+12s to 17+12s to slice s
+
+Request headers
+---------------
+
+A read is a non-posted memory read (``write`` = 0). A write is a posted memory write (``write`` = 1), and only its header passes through this block. ``length`` is 1 to 1024 dwords. ``prefix``, ``requester``, ``tc``, ``attr``, ``poisoned``, ``steering_tag``, ``ph``, ``th`` and ``at`` are copied to every piece.
+
+The port presents a read only while ``req{p}_np_ready`` is high. A write may be presented whenever ``req{p}_valid`` is allowed. ``req{p}_ready`` can be high while ``req{p}_np_ready`` is low.
+
+Windows and steering
+--------------------
+
+Each slice has ``WINDOWS`` windows (16, within 12 to 24 by parameter). A window holds a base and an inclusive limit in 4 KB granules (address bits 63:12), an enable, and a target: ``ways`` (1, 2, 4 or 8 ports, as log2), ``granule`` (256 B to 4 KB) and eight 3-bit ports. An address hits a window when it is enabled and base <= address[63:12] <= limit. The lowest hit index wins.
+
+The target port of an address is ``ports[way]``, where ``way`` is address bits ``granule_bits + log2(ways) - 1`` down to ``granule_bits`` (``granule_bits`` = 8 + ``granule``). With one way the granule does not split.
+
+A request is matched on its first and last dword. It is split into pieces:
+
+- at every granule boundary inside it, when its window has more than one way;
+- at the 4 KB boundary, when its first and last dword hit different windows. The part after the boundary uses the last dword's window. A legal request never crosses 4 KB, so this only serves malformed headers.
+
+A request whose first or last dword hits no window is unmatched. An unmatched write is dropped. An unmatched read gets one completion of status UR with no data and the request's byte count. Both are counted in ``STAT_UNMATCHED``.
+
+Pieces leave in address order, one a cycle at most. A piece's ``first_be`` is the byte enable of its first dword, and its ``last_be`` that of its last dword, or zero for a one-dword piece. Inside the request, the first dword has the request's ``first_be``, the last has its ``last_be`` (``first_be`` when the length is 1), and the others 4'hF. ``piece`` counts from 0, ``last_piece`` marks the final piece, ``window`` is the window used and ``slice`` is the ingress slice.
+
+Every read piece takes one of 256 fabric tags, and its steered ``tag`` is ``{slice, tag[7:0]}``. A write keeps its own tag. A read of more than one piece also takes one of 64 parents, and every piece after piece 0 needs its beats, ceil(dwords/16), reserved in the merge buffer of 128 beats before it is issued. Piece 0 needs no reservation.
+
+Request ordering
+----------------
+
+- Writes leave in the order they were accepted.
+- Reads leave in the order they were accepted.
+- A read never leaves ahead of a write accepted before it.
+- A write may leave ahead of reads accepted before it that are waiting for a tag, a parent, buffer space or a non-posted credit. It is never held behind such a read.
+
+A read that cannot issue a piece waits in the non-posted queue (8 entries) at the steering stage. ``req{p}_np_ready`` falls when the queue, together with the reads already in stages 1 to 3, could fill it. A read in the queue keeps the window settings it captured at the match.
+
+Fabric credits
+--------------
+
+When ``fab_link{p}_ready`` rises, every credit count on both sides starts at zero.
+
+- The fabric then grants header credits by pulses on ``fab_req{p}_credit`` (writes) and ``fab_req{p}_np_credit`` (reads). The slice presents a steered header only with a credit of its class, and spends it. A read piece takes its credit before it leaves the steering stage.
+- The slice grants one completion credit per free entry of its six-beat receive queue, by pulses on ``fab_cpl{p}_credit``. It returns a credit only when a beat leaves the queue. The fabric sends a beat only with a credit in hand.
+
+``fab_link{p}_ready`` is low from the assertion of ``rst_core_n`` until the credit counters hold their initial values. While it is low the fabric sends no beat and no credit. The fabric must also drop every completion that belongs to a request issued before ``fab_link{p}_ready`` fell, because a tag can be given out again after the reset.
+
+Fabric completions
+------------------
+
+Every beat carries a full ``fab_cpl_hdr_t``. ``tag`` is the piece's fabric tag (bits 9:8 are the slice), ``offset`` is the dword offset of the beat's first dword inside the piece and a multiple of 16, and ``count`` is the number of dwords in the beat. Payload is packed from dword lane 0. The beats of one tag arrive in offset order and the piece ends with the beat that reaches the piece's length. ``completer``, ``tc``, ``attr`` and ``reserved`` are not used.
+
+A beat with a status other than SC has no payload and ends its tag. A beat whose tag is free, retired, or of another slice is dropped and counted in ``STAT_LATE``. An error beat is counted in ``STAT_ERROR``.
+
+Port completions
+----------------
+
+Completion beats to the port carry data in address-aligned lanes. Lane ``i`` holds the dword whose address bits 5:2 equal ``i``, and ``cpl_dw_en`` marks the lanes in use. The header gives the request's requester and tag, its TC and attributes, status SC, the bytes still owed for the request counting this beat, and ``lower_addr`` as address bits 6:0 of the beat's first enabled dword. ``cpl_sop`` marks the first beat of the request and ``cpl_eop`` the last. ``poisoned`` copies the fabric beat. ``reserved`` is zero.
+
+A request of N dwords starting at lane L gives ceil((L + N)/16) beats. Beats of one request reach the port in address order. Beats of different requests can interleave.
+
+Unsplit reads pass through in the order the fabric returns them. An error beat of an unsplit read is passed on with its status, no enabled lane, the bytes still owed and ``cpl_eop`` set.
+
+Split reads:
+
+- A beat at the parent's next expected offset is released at once, and the offset moves past it and past any buffered beats that it joins.
+- Any other beat is written into the merge buffer and released when the gap before it closes.
+- When a parent fails (an error beat or a timeout notice for one of its tags), the port gets the beats already due, then one beat of status CA with no enabled lane, ``cpl_eop`` set and the bytes still owed. Later beats of the parent's tags are dropped, its buffered beats are discarded, and its remaining pieces are not issued. The parent and each of its slots are freed only when all its pieces are issued or cancelled, every tag is released or retired and its last beat or CA has left.
+
+The completion arbiter gives strict priority to unsplit completions over released split completions.
+
+Throughput and latency
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - condition
+   * - header rate
+     - 995 permille or more
+     - unsplit headers, port always valid, fabric credits always returned
+   * - completion beat rate
+     - 995 permille or more
+     - fabric always sending, port always ready
+   * - header latency
+     - 6 cycles at most
+     - header accepted to its first steered header presented
+   * - completion latency
+     - 8 cycles at most
+     - an in-order beat accepted to its first port beat presented
+
+Configuration packets
+---------------------
+
+Configuration words travel on ``cfg_in`` and ``cfg_out``. The first word of a packet is a header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - operation
+   * - 55:54
+     - slice, for reads of slice registers
+   * - 7:0
+     - register address, or the window index for a window write
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - code
+     - words after the header
+     - answer on ``cfg_out``
+   * - register write
+     - 1
+     - data
+     - one word, code 9, with the address
+   * - window write
+     - 2
+     - base, limit, target
+     - one word, code A, with the index, once every slice has applied the window
+   * - register read
+     - 3
+     - none
+     - code B with slice and address, then the data word
+   * - any other
+     -
+     - none
+     - one word, code F
+
+A window write with an index of ``WINDOWS`` or more is answered with code F and changes nothing. Timeout events come out as one word of code C with the fabric tag in bits 9:0. Words on ``cfg_out`` from one packet are never split by another word.
+
+Window words: base and limit carry address bits 63:12 in their own bits 63:12. The target word holds ``enable`` in bit 0, ``ways`` in bits 2:1, ``granule`` in bits 5:3 and the eight ports in bits 29:6 (way n in bits 3n+8:3n+6).
+
+Registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+     - reset
+   * - top 0x00
+     - ``TIMEOUT_TICKS``, timeout in 10 ns ticks, bits 23:0
+     - read, write
+     - 5,000,000
+   * - top 0x01
+     - ``TIMEOUT_COUNT``, timeouts reported
+     - read
+     - 0
+   * - slice 0x40
+     - ``STAT_UNMATCHED``
+     - read
+     - 0
+   * - slice 0x41
+     - ``STAT_LATE``
+     - read
+     - 0
+   * - slice 0x42
+     - ``STAT_ERROR``
+     - read
+     - 0
+   * - slice 0x43
+     - ``STAT_TIMEOUT``, notices that hit a live tag
+     - read
+     - 0
+   * - slice 0x80 + 4n + k
+     - window n: base (k = 0), limit (1), target (2)
+     - read
+     - 0
+
+Counters are 32 bits and hold at all ones. Slice registers are read at addresses 0x40 and up, the top's below 0x40. An unknown address reads as zero. Windows are written only through window writes.
+
+A window is applied whole in one cycle in each slice. Before it is applied the slice holds new headers in stage 1 until stages 2 and 3 are empty, so every request is matched and steered entirely by the old or entirely by the new window. The four slices apply the same write on different cycles, and the acknowledgement leaves only after the last of them.
+
+Timeouts
+--------
+
+The tracker holds 1,024 tags, 256 for each slice, and learns of every read tag that is allocated and released. A tag that is still allocated ``TIMEOUT_TICKS`` ticks after its allocation times out between T and T plus two sweeps of 512 cycles and one tick. The slice then treats the tag as retired. A split parent fails. An unsplit read gets nothing from this block, because the requester's own completion timeout covers it. A retired tag is not reused until the tracker frees it one timeout period later. Every message between tracker and slice carries a one-bit generation of the tag, and a notice of the wrong generation is ignored.
+
+Time advances on each edge of ``clk_ref``. Setting ``TIMEOUT_TICKS`` affects tags allocated afterwards and tags not yet stamped.
+
+Resets
+------
+
+``rst_core_n`` resets every slice and the top's core logic. From its assertion ``req{p}_ready``, ``req{p}_np_ready``, ``cfg_in_ready``, ``cpl{p}_valid`` and ``fab_link{p}_ready`` are low. Windows return to disabled and ``TIMEOUT_TICKS`` to its reset value. Every tag, parent and buffer slot is free afterwards. The fabric drops completions in flight, as stated under fabric credits.
+
+``rst_ref_n`` alone stops time. No tag times out early, and time continues from its last value once ``clk_ref`` runs again. Core traffic carries on unchanged.
+
+A header presented in the first cycle in which ``req{p}_ready`` is high after a reset is accepted and steered normally.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - window write against requests in ``win_match``
+     - each request uses the old or the new window whole; the four slices switch on their own cycles
+   * - back-to-back beats of one parent
+     - one beat a cycle is accepted, and each is judged against the state left by the one before
+   * - a beat against a timeout notice for its tag
+     - whichever reaches the tag lookup first decides: a beat after the notice is dropped; a notice after the tag ended is ignored
+   * - release against allocation of one tag
+     - a tag freed in a cycle can be allocated from the next one; the tracker sees the release first
+   * - buffer write against read of one bank
+     - never in one cycle: the write takes the other bank, and the read yields when that bank is full and its own bank has a free slot
+   * - posted against non-posted
+     - as under request ordering
+   * - unsplit against released split beats at the arbiter
+     - the unsplit beat wins; the order among requests is free
