@@ -1,0 +1,128 @@
+# LAYOUT
+# Each stage is one laypnr session on the flow's OpenROAD scripts; it reads the
+# database that the stage before it saved in the level's layout folder.
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+LAYOUT_THREADS := 8
+
+SLICE_LAYOUT := build/slice/layout
+TOP_LAYOUT := build/top/layout
+SLICE_NETLIST := build/slice/synth/mattoon_slice.v
+TOP_NETLIST := build/top/synth/mattoon_p2p.v
+
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+SLICE_FLOW := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl) flow/slice/pin_order.txt
+TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl) flow/top/pin_order.txt
+
+slice_layout_env = LEVEL=slice DESIGN_NAME=mattoon_slice NETLIST=$(SLICE_NETLIST) \
+  SDC_FILE=constraints/slice.sdc RESULTS_DIR=$(SLICE_LAYOUT) REPORTS_DIR=$(SLICE_LAYOUT)/reports \
+  NUM_CORES=$(LAYOUT_THREADS)
+top_layout_env = LEVEL=top DESIGN_NAME=mattoon_p2p NETLIST=$(TOP_NETLIST) \
+  SDC_FILE=constraints/top.sdc RESULTS_DIR=$(TOP_LAYOUT) REPORTS_DIR=$(TOP_LAYOUT)/reports \
+  NUM_CORES=$(LAYOUT_THREADS) SLICE_CELL=mattoon_slice SLICE_ABSTRACT_DIR=$(SLICE_LAYOUT)
+
+# $(call run_stage,level,script): the log keeps the whole session, the
+# console its last lines when it fails.
+define run_stage
+mkdir -p $(dir $@)logs
+$($(1)_layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/common/$(2).tcl \
+  > $(dir $@)logs/$(2).log 2>&1 || { tail -20 $(dir $@)logs/$(2).log; exit 1; }
+endef
+
+# SLICE
+$(SLICE_LAYOUT)/1_floorplan.odb: $(SLICE_NETLIST) constraints/slice.sdc $(SLICE_FLOW)
+	$(call run_stage,slice,floorplan)
+$(SLICE_LAYOUT)/2_pins.odb: $(SLICE_LAYOUT)/1_floorplan.odb
+	$(call run_stage,slice,pins)
+$(SLICE_LAYOUT)/3_pdn.odb: $(SLICE_LAYOUT)/2_pins.odb
+	$(call run_stage,slice,pdn)
+$(SLICE_LAYOUT)/4_scan.odb: $(SLICE_LAYOUT)/3_pdn.odb
+	$(call run_stage,slice,scan_swap)
+$(SLICE_LAYOUT)/5_global_place.odb: $(SLICE_LAYOUT)/4_scan.odb
+	$(call run_stage,slice,global_place)
+$(SLICE_LAYOUT)/6_scan_stitch.odb: $(SLICE_LAYOUT)/5_global_place.odb
+	$(call run_stage,slice,scan_stitch)
+$(SLICE_LAYOUT)/7_spares.odb: $(SLICE_LAYOUT)/6_scan_stitch.odb
+	$(call run_stage,slice,spares)
+$(SLICE_LAYOUT)/8_place.odb: $(SLICE_LAYOUT)/7_spares.odb
+	$(call run_stage,slice,place)
+
+# The top is placed on the slice's abstract: its LEF and a timing view a
+# corner, each corner in a session of its own.
+$(SLICE_LAYOUT)/mattoon_slice_SS.lib: $(SLICE_LAYOUT)/8_place.odb
+	$(call run_stage,slice,abstract)
+$(SLICE_LAYOUT)/mattoon_slice_FF.lib: $(SLICE_LAYOUT)/8_place.odb
+	mkdir -p $(@D)/logs
+	CORNER=FF $(slice_layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/common/abstract.tcl \
+	  > $(@D)/logs/abstract_FF.log 2>&1 || { tail -20 $(@D)/logs/abstract_FF.log; exit 1; }
+$(SLICE_LAYOUT)/mattoon_slice.lef: $(SLICE_LAYOUT)/mattoon_slice_SS.lib
+
+# TOP
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) constraints/top.sdc $(TOP_FLOW) \
+  $(SLICE_LAYOUT)/mattoon_slice.lef $(SLICE_LAYOUT)/mattoon_slice_SS.lib
+	$(call run_stage,top,floorplan)
+$(TOP_LAYOUT)/2_pins.odb: $(TOP_LAYOUT)/1_floorplan.odb
+	$(call run_stage,top,pins)
+$(TOP_LAYOUT)/3_pdn.odb: $(TOP_LAYOUT)/2_pins.odb
+	$(call run_stage,top,pdn)
+$(TOP_LAYOUT)/4_scan.odb: $(TOP_LAYOUT)/3_pdn.odb
+	$(call run_stage,top,scan_swap)
+$(TOP_LAYOUT)/5_global_place.odb: $(TOP_LAYOUT)/4_scan.odb
+	$(call run_stage,top,global_place)
+$(TOP_LAYOUT)/6_scan_stitch.odb: $(TOP_LAYOUT)/5_global_place.odb
+	$(call run_stage,top,scan_stitch)
+$(TOP_LAYOUT)/8_place.odb: $(TOP_LAYOUT)/6_scan_stitch.odb
+	$(call run_stage,top,place)
+
+# PIN ORDERS
+# The committed pin orders are written from the RTL port lists; the pins
+# stage stops on any port that its order lacks or that the design lacks.
+.PHONY: pin-orders
+pin-orders:
+	tclsh flow/common/pin_order.tcl rtl/mattoon_slice.sv mattoon_slice flow/slice/pin_groups.tcl flow/slice/pin_order.txt
+	tclsh flow/common/pin_order.tcl rtl/mattoon_p2p.sv mattoon_p2p flow/top/pin_groups.tcl flow/top/pin_order.txt
+
+# FLOORPLAN AND SCAN CHECK
+# The floorplan is judged after the scan swap, the rest on the placed DEF.
+# Each case in tests/cases must make the check fail with its named item.
+define check_floorplan
+$($(1)_layout_env) CHECK_STAGE=floorplan CHECK_DEF=$(2)/4_scan.def $(OPENROAD) -no_splash -exit \
+  scripts/check_floorplan.tcl > $(2)/reports/check_floorplan.txt 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|NOTE)' $(2)/reports/check_floorplan.txt | grep -v '^PASS'; \
+  $($(1)_layout_env) CHECK_STAGE=placed CHECK_DEF=$(2)/8_place.def $(OPENROAD) -no_splash -exit \
+  scripts/check_floorplan.tcl > $(2)/reports/check_placed.txt 2>&1 || status=1; \
+  grep -E '^(FAIL|NOTE)|^Error' $(2)/reports/check_placed.txt; \
+  tail -1 $(2)/reports/check_placed.txt; exit $$status
+endef
+
+.PHONY: layout-slice layout-top slice-abstract check-floorplan-slice check-floorplan-top check-floorplan-cases
+layout-slice: $(SLICE_LAYOUT)/8_place.odb
+slice-abstract: $(SLICE_LAYOUT)/mattoon_slice.lef $(SLICE_LAYOUT)/mattoon_slice_SS.lib $(SLICE_LAYOUT)/mattoon_slice_FF.lib
+layout-top: $(TOP_LAYOUT)/8_place.odb
+
+check-floorplan-slice: $(SLICE_LAYOUT)/8_place.odb
+	$(call check_floorplan,slice,$(SLICE_LAYOUT))
+check-floorplan-top: $(TOP_LAYOUT)/8_place.odb
+	$(call check_floorplan,top,$(TOP_LAYOUT))
+
+check-floorplan-cases: $(SLICE_LAYOUT)/8_place.odb
+	@status=0; for case in tests/cases/floorplan_*.tcl; do \
+	  expected=$$(sed -n 's/^# expect: *//p' $$case); \
+	  stage=$$(sed -n 's/^# stage: *//p' $$case); \
+	  $(slice_layout_env) CHECK_STAGE=$${stage:-placed} CHECK_CASE=$$case \
+	    CHECK_DEF=$(SLICE_LAYOUT)/$$( [ "$${stage:-placed}" = floorplan ] && echo 4_scan || echo 8_place ).def \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(SLICE_LAYOUT)/reports/$$(basename $$case .tcl).txt 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q "^FAIL $$expected " $(SLICE_LAYOUT)/reports/$$(basename $$case .tcl).txt; then \
+	    echo "case $$case fails on $$expected as it must"; \
+	  else \
+	    echo "case $$case did not fail on $$expected"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# PICTURE
+$(SLICE_LAYOUT)/place.png: $(SLICE_LAYOUT)/8_place.odb
+	$(slice_layout_env) PICTURE_DEF=$(abspath $(SLICE_LAYOUT)/8_place.def) PICTURE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(SLICE_LAYOUT)/logs/picture.log 2>&1
+$(TOP_LAYOUT)/place.png: $(TOP_LAYOUT)/8_place.odb
+	$(top_layout_env) PICTURE_DEF=$(abspath $(TOP_LAYOUT)/8_place.def) PICTURE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(TOP_LAYOUT)/logs/picture.log 2>&1
