@@ -1,0 +1,119 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+# func and shift are the sign-off modes. flow is func with scan_en left free, so that placement
+# and repair also see the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::mode]} {
+  set mode $::mode
+} else {
+  set mode func
+}
+if {$mode ni {func shift flow}} {
+  error "top.sdc: mode is $mode, not func, shift or flow"
+}
+
+# CLK_CORE
+if {$mode eq "shift"} {
+  create_clock -name clk_core -period 10000 [get_ports clk_core]
+} else {
+  create_clock -name clk_core -period 1000 [get_ports clk_core]
+}
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# CLK_REF
+create_clock -name clk_ref -period 10000 [get_ports clk_ref]
+set_clock_uncertainty -setup 30 [get_clocks clk_ref]
+set_clock_uncertainty -hold 10 [get_clocks clk_ref]
+
+# CLK_REF TO CLK_CORE
+# The reference tick crosses as a level toggle into a two-flop synchronizer, so only its delay
+# to the first stage is bounded, to one core period.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_ref] -to [get_clocks clk_core]
+# The clocks are asynchronous, so no hold relation exists across the synchronizer.
+set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
+
+# OCV DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The tracker's SRAMs have a typical view only, so they carry a wider derate.
+set macros [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
+
+# TEST CONTROLS
+# Functional mode holds scan off, shift mode holds it on. scan_mode also releases the reset synchronizers.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+} elseif {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+} else {
+  # scan_mode stays static in the flow, which leaves its reset path out of repair.
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# PORT ENVIRONMENT
+# Timing views of the block are written with no driving cell, which would be counted into every arc.
+if {![info exists ::no_driving_cells] || !$::no_driving_cells} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+set core [at_mean_arrival clk_core]
+
+# SOUTH: REQUEST HEADERS AND PORT COMPLETIONS
+set port_in [get_ports {req?_valid req?_hdr* cpl?_ready}]
+set port_out [get_ports {req?_ready req?_np_ready cpl?_valid cpl?_hdr* cpl?_data* cpl?_dw_en* cpl?_sop cpl?_eop}]
+set_input_delay {*}$core -max 400 $port_in
+set_input_delay {*}$core -min 0 $port_in
+set_output_delay {*}$core -max 400 $port_out
+set_output_delay {*}$core -min 0 $port_out
+
+# NORTH: FABRIC
+set fabric_in [get_ports {fab_req?_credit fab_req?_np_credit fab_cpl?_valid fab_cpl?_hdr* fab_cpl?_data*}]
+set fabric_out [get_ports {fab_req?_valid fab_req?_hdr* fab_link?_ready fab_cpl?_credit}]
+set_input_delay {*}$core -max 500 $fabric_in
+set_input_delay {*}$core -min 0 $fabric_in
+set_output_delay {*}$core -max 550 $fabric_out
+set_output_delay {*}$core -min 0 $fabric_out
+
+# WEST: CONFIGURATION
+set config_in [get_ports {cfg_in_valid cfg_in_data* cfg_out_ready}]
+set config_out [get_ports {cfg_in_ready cfg_out_valid cfg_out_data*}]
+set_input_delay {*}$core -max 350 $config_in
+set_input_delay {*}$core -min 0 $config_in
+set_output_delay {*}$core -max 350 $config_out
+set_output_delay {*}$core -min 0 $config_out
+
+# WEST: SCAN
+# In functional mode the slices' chains leave 250 ps for the wire from the farthest slice.
+if {$mode eq "shift"} {
+  set scan_budget 4000
+} else {
+  set scan_budget 250
+}
+set scan_in [get_ports scan_in*]
+set scan_out [get_ports scan_out*]
+set_input_delay {*}$core -max $scan_budget $scan_in
+set_input_delay {*}$core -min 0 $scan_in
+set_output_delay {*}$core -max $scan_budget $scan_out
+set_output_delay {*}$core -min 0 $scan_out
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max 250 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
+
+# WEST: RESETS
+# Both resets are asserted asynchronously and released through a reset synchronizer in their own
+# domain, so they have no input delay. Their assertion must still reach every synchronizer,
+# those in the slices included, within one core period.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n rst_ref_n}]
+# Removal is covered by each synchronizer's two-edge release, not by the path from the pin.
+set_false_path -hold -from [get_ports {rst_core_n rst_ref_n}]
