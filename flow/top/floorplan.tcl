@@ -1,0 +1,58 @@
+# SLICES AND TRACKER MACROS
+set slice_insts [macros_of $slice_cell]
+if {[llength $slice_insts] != $slices} {
+  error "expected $slices instances of $slice_cell, found [llength $slice_insts]"
+}
+set slice_width [macro_width [lindex $slice_insts 0]]
+set slice_height [macro_height [lindex $slice_insts 0]]
+set tracker_macros [macros_of fakeram7_256x32]
+if {[llength $tracker_macros] != 4} {
+  error "expected four tracker macros, found [llength $tracker_macros]"
+}
+set tracker_width [macro_width [lindex $tracker_macros 0]]
+set own_macro_area [expr {$macro_area - $slices * $slice_width * $slice_height}]
+
+# CORE SIZE
+# The core is one slice high. West of the slices, the top's own logic and the
+# tracker macros fill a region at the utilization target. Slices step by a
+# multiple of slice_x_pitch, so that each copy meets the sites and the M5
+# tracks as the slice itself did.
+set rows [expr {int(ceil($slice_height / $row_height - 1e-6))}]
+set core_height [expr {$rows * $row_height}]
+set west_width [expr {($cell_area + $own_macro_area) * 100.0 / $core_utilization / $core_height}]
+set tracker_span [expr {$west_band + 4 * $tracker_width + 2 * $tracker_pin_gap + 2 * $macro_halo}]
+set west_width [expr {max($west_width, $tracker_span)}]
+set slice_pitch [expr {floor(($slice_width + $slice_channel) / $slice_x_pitch) * $slice_x_pitch}]
+set first_slice [expr {ceil(($core_margin + $west_width) / $slice_x_pitch) * $slice_x_pitch}]
+set core_ux [expr {$first_slice + ($slices - 1) * $slice_pitch + $slice_width}]
+set core_ux [expr {$core_margin + ceil(($core_ux - $core_margin) / $site_width - 1e-6) * $site_width}]
+set core_uy [expr {$core_margin + $core_height}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
+  -core_area [list $core_margin $core_margin $core_ux $core_uy]
+source $tracks_script
+puts [format "core %.3f x %.3f um, top region %.1f um wide, slices every %.3f um (channel %.3f um)" \
+  [expr {$core_ux - $core_margin}] $core_height $west_width $slice_pitch [expr {$slice_pitch - $slice_width}]]
+
+set x $first_slice
+foreach inst $slice_insts {
+  put_macro $inst $x $core_margin R0
+  set x [expr {$x + $slice_pitch}]
+}
+
+# Two facing pairs of tracker macros on the south edge, pins towards each
+# other, the configuration registers in the band to their west.
+lassign $tracker_macros first second third fourth
+set x [expr {$core_margin + $west_band}]
+put_macro $first $x $core_margin MY
+set x [expr {$x + $tracker_width + $tracker_pin_gap}]
+put_macro $second $x $core_margin R0
+set x [expr {$x + $tracker_width}]
+put_macro $third $x $core_margin MY 1
+set x [expr {$x + $tracker_width + $tracker_pin_gap}]
+put_macro $fourth $x $core_margin R0
+
+# KEEP-OUTS
+add_macro_halos
+set mouths [block_channel_mouths]
+puts "soft blockages at [llength $mouths] channel mouths"

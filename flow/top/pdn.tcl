@@ -1,0 +1,24 @@
+# CELL ROWS AND MESH
+# M1 and M2 rails and M5 straps feed the top's own rows; an M8/M9 mesh spans
+# the whole block and is its supply pins. Where the mesh crosses an M5 strap,
+# a via stack through M6 and M7 joins them, so no strap of M6 or M7 is laid.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# V6 cuts need 45 nm of space and V8 cuts more than pdngen leaves
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICES
+# The slice's supply pins are its M5 straps.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_cell -halo 0
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+
+# TRACKER MACROS
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_256x32} -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M5}
