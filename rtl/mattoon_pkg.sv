@@ -7,7 +7,7 @@ package mattoon_pkg;
   localparam int PARENTS = 64;                // per slice
   localparam int BUFFER_SLOTS = 128;          // two banks of 64
   localparam int CPL_QUEUE_DEPTH = 6;         // receive queue, one credit a beat
-  localparam int SLICE_SCAN_CHAINS = 12;
+  localparam int SLICE_SCAN_CHAINS = 24;
   localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
   localparam int TIME_BITS = 24;
