@@ -105,9 +105,9 @@ Shared ports:
    * - ``scan_en``, ``scan_mode``
      - in
      - scan shift enable and test mode, both low in functional use
-   * - ``scan_in[53:0]``, ``scan_out[53:0]``
+   * - ``scan_in[101:0]``, ``scan_out[101:0]``
      - in, out
-     - chains 0 to 5 belong to the top, chains 6+12s to 17+12s to slice s
+     - chains 0 to 5 belong to the top, chains 6+24s to 29+24s to slice s
 
 Request headers
 ---------------
@@ -132,7 +132,7 @@ A request whose first or last dword hits no window is unmatched. An unmatched wr
 
 Pieces leave in address order, one a cycle at most. A piece's ``first_be`` is the byte enable of its first dword, and its ``last_be`` that of its last dword, or zero for a one-dword piece. Inside the request, the first dword has the request's ``first_be``, the last has its ``last_be`` (``first_be`` when the length is 1), and the others 4'hF. ``piece`` counts from 0, ``last_piece`` marks the final piece, ``window`` is the window used and ``slice`` is the ingress slice.
 
-Every read piece takes one of 256 fabric tags, and its steered ``tag`` is ``{slice, tag[7:0]}``. A write keeps its own tag. A read of more than one piece also takes one of 64 parents, and every piece after piece 0 needs its beats, ceil(dwords/16), reserved in the merge buffer of 128 beats before it is issued. Piece 0 needs no reservation.
+Every read piece takes one of 256 fabric tags, and its steered ``tag`` is ``{slice, tag[7:0]}``. A write keeps its own tag. A read of more than one piece also takes one of 64 parents, and every piece after piece 0 needs its beats, ceil(dwords/16), reserved in the merge buffer of 128 beats before it is issued. Piece 0 needs no reservation. A reserved beat is given back when it passes stage 4 in order and bypasses the buffer, when its slot is read out or emptied, and, for beats that never came, when the parent is freed. The beats reserved and not given back never exceed 128.
 
 Request ordering
 ----------------
@@ -157,7 +157,7 @@ When ``fab_link{p}_ready`` rises, every credit count on both sides starts at zer
 Fabric completions
 ------------------
 
-Every beat carries a full ``fab_cpl_hdr_t``. ``tag`` is the piece's fabric tag (bits 9:8 are the slice), ``offset`` is the dword offset of the beat's first dword inside the piece and a multiple of 16, and ``count`` is the number of dwords in the beat. Payload is packed from dword lane 0. The beats of one tag arrive in offset order and the piece ends with the beat that reaches the piece's length. ``completer``, ``tc``, ``attr`` and ``reserved`` are not used.
+Every beat carries a full ``fab_cpl_hdr_t``. ``tag`` is the piece's fabric tag (bits 9:8 are the slice), ``offset`` is the dword offset of the beat's first dword inside the piece and a multiple of 16, and ``count`` is the number of dwords in the beat. Payload is packed from dword lane 0. The beats of one piece arrive back to back and in offset order: no beat of another tag reaches the slice between the first and the last beat of a piece. The slice carries the overflow of a rotated beat into the next one, so this rule is what keeps one piece's dwords together. The piece ends with the beat that reaches the piece's length. ``completer``, ``tc``, ``attr`` and ``reserved`` are not used.
 
 A beat with a status other than SC has no payload and ends its tag. A beat whose tag is free, retired, or of another slice is dropped and counted in ``STAT_LATE``. An error beat is counted in ``STAT_ERROR``.
 
@@ -174,7 +174,7 @@ Split reads:
 
 - A beat at the parent's next expected offset is released at once, and the offset moves past it and past any buffered beats that it joins.
 - Any other beat is written into the merge buffer and released when the gap before it closes.
-- When a parent fails (an error beat or a timeout notice for one of its tags), the port gets the beats already due, then one beat of status CA with no enabled lane, ``cpl_eop`` set and the bytes still owed. Later beats of the parent's tags are dropped, its buffered beats are discarded, and its remaining pieces are not issued. The parent and each of its slots are freed only when all its pieces are issued or cancelled, every tag is released or retired and its last beat or CA has left.
+- When a parent fails (an error beat or a timeout notice for one of its tags), the port gets the beats already due, then one beat of status CA with no enabled lane, ``cpl_eop`` set and the bytes still owed. Later beats of the parent's tags are dropped, its buffered beats are discarded, and its remaining pieces are not issued. The parent, and the reservation of beats that never came, are freed only when all its pieces are issued or cancelled, every tag is released or retired and its last beat or CA has left.
 
 The completion arbiter gives strict priority to unsplit completions over released split completions.
 

@@ -28,7 +28,7 @@ set place_density 0.60
 set place_input 7_spares
 
 # SCAN
-set scan_chains 12
+set scan_chains 24
 set scan_enable_fanout 24
 set scan_enable_band 5.4
 
