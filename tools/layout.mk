@@ -30,7 +30,7 @@ $($(1)_layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/common/$(2).t
 endef
 
 # SLICE
-$(SLICE_LAYOUT)/1_floorplan.odb: $(SLICE_NETLIST) constraints/slice.sdc $(SLICE_FLOW)
+$(SLICE_LAYOUT)/1_floorplan.odb: $(SLICE_NETLIST) build/stamps/slice_flow.sha
 	$(call run_stage,slice,floorplan)
 $(SLICE_LAYOUT)/2_pins.odb: $(SLICE_LAYOUT)/1_floorplan.odb
 	$(call run_stage,slice,pins)
@@ -58,7 +58,7 @@ $(SLICE_LAYOUT)/mattoon_slice_FF.lib: $(SLICE_LAYOUT)/8_place.odb
 $(SLICE_LAYOUT)/mattoon_slice.lef: $(SLICE_LAYOUT)/mattoon_slice_SS.lib
 
 # TOP
-$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) constraints/top.sdc $(TOP_FLOW) \
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) build/stamps/top_flow.sha \
   $(SLICE_LAYOUT)/mattoon_slice.lef $(SLICE_LAYOUT)/mattoon_slice_SS.lib
 	$(call run_stage,top,floorplan)
 $(TOP_LAYOUT)/2_pins.odb: $(TOP_LAYOUT)/1_floorplan.odb

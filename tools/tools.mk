@@ -34,12 +34,12 @@ build/sim/asap7_%.v: $(ASAP7_MODELS)
 # SYNTHESIS
 # The slice is built alone. The top is built with the slice as a black box, whose timing comes
 # from the slice's own views in layout.
-build/slice/synth/mattoon_slice.v: $(SLICE_RTL) constraints/slice.sdc tools/synth.tcl tools/libraries.tcl
+build/slice/synth/mattoon_slice.v: build/stamps/slice_synth.sha
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl -top mattoon_slice -sdc constraints/slice.sdc -out $(@D) -threads $(TOOL_THREADS) -reset rst_core_n \
 	  $(SLICE_RTL) > $(@D)/synth.log 2>&1; status=$$?; grep -E '^(ERROR|Note: \[FLOW-04)' $(@D)/synth.log; exit $$status
 
-build/top/synth/mattoon_p2p.v: $(TOP_RTL) constraints/top.sdc tools/synth.tcl tools/libraries.tcl
+build/top/synth/mattoon_p2p.v: build/stamps/top_synth.sha
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl -top mattoon_p2p -sdc constraints/top.sdc -out $(@D) -threads $(TOOL_THREADS) -reset rst_core_n \
 	  -reset rst_ref_n -blackbox mattoon_slice $(TOP_RTL) > $(@D)/synth.log 2>&1; status=$$?; grep -E '^(ERROR|Note: \[FLOW-04)' $(@D)/synth.log; exit $$status
