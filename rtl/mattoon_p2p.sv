@@ -176,14 +176,27 @@ module mattoon_p2p
   logic [SLICES-1:0]       tracker_tmo_gen;
 
   // RESETS
-  // Each slice synchronizes rst_core_n itself. The top's release can differ from a slice's by
-  // two cycles, which is harmless because a slice's first tag message needs more to arrive.
+  // The top's units leave reset two cycles ahead of the slices, which is harmless because a
+  // slice's first tag message needs more than that to arrive.
   reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_n)
   );
+
+  // Each slice takes its reset from a synchronizer of its own here, so that the slice pin is
+  // reached by a clocked path; the slice synchronizes it again.
+  logic [SLICES-1:0] slice_rst_n;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
+    reset_sync u_reset_sync (
+      .clk       (clk_core),
+      .rst_n_in  (rst_core_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (slice_rst_n[s])
+    );
+  end
 
   // The top's functional flops take the core reset through one more register, which keeps the
   // large reset tree off the path from the synchronizer to cfg_in_ready.
@@ -199,7 +212,23 @@ module mattoon_p2p
   );
 
   // SCAN
+  // The slices' chains reach the ports through gates held by scan_en, so outside shift their
+  // long wires along the strip neither toggle nor carry a functional path.
+  logic [SLICES-1:0][23:0] slice_scan_in;
+  logic [SLICES-1:0][23:0] slice_scan_out;
+
   assign scan_out[5:0] = '0;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_scan
+    assign slice_scan_in[s] = scan_in[6+24*s +: 24] & {24{scan_en}};
+    assign scan_out[6+24*s +: 24] = slice_scan_out[s] & {24{scan_en}};
+  end
+
+  // RESERVED COMPLETION HEADER BITS
+  assign cpl0_hdr[127:56] = '0;
+  assign cpl1_hdr[127:56] = '0;
+  assign cpl2_hdr[127:56] = '0;
+  assign cpl3_hdr[127:56] = '0;
 
   // TOP UNITS
   cfg_unit #(
@@ -390,11 +419,11 @@ module mattoon_p2p
 
   mattoon_slice u_slice0 (
     .clk_core          (clk_core),
-    .rst_core_n        (rst_core_n),
+    .rst_core_n        (slice_rst_n[0]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
-    .scan_in           (scan_in[29:6]),
-    .scan_out          (scan_out[29:6]),
+    .scan_in           (slice_scan_in[0]),
+    .scan_out          (slice_scan_out[0]),
     .slice_id          (2'd0),
     .req_valid         (req0_valid),
     .req_hdr           (req0_hdr),
@@ -410,7 +439,7 @@ module mattoon_p2p
     .fab_cpl_data      (fab_cpl0_data),
     .fab_cpl_credit    (fab_cpl0_credit),
     .cpl_valid         (cpl0_valid),
-    .cpl_hdr           (cpl0_hdr),
+    .cpl_hdr           (cpl0_hdr[55:0]),
     .cpl_data          (cpl0_data),
     .cpl_dw_en         (cpl0_dw_en),
     .cpl_sop           (cpl0_sop),
@@ -439,11 +468,11 @@ module mattoon_p2p
 
   mattoon_slice u_slice1 (
     .clk_core          (clk_core),
-    .rst_core_n        (rst_core_n),
+    .rst_core_n        (slice_rst_n[1]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
-    .scan_in           (scan_in[53:30]),
-    .scan_out          (scan_out[53:30]),
+    .scan_in           (slice_scan_in[1]),
+    .scan_out          (slice_scan_out[1]),
     .slice_id          (2'd1),
     .req_valid         (req1_valid),
     .req_hdr           (req1_hdr),
@@ -459,7 +488,7 @@ module mattoon_p2p
     .fab_cpl_data      (fab_cpl1_data),
     .fab_cpl_credit    (fab_cpl1_credit),
     .cpl_valid         (cpl1_valid),
-    .cpl_hdr           (cpl1_hdr),
+    .cpl_hdr           (cpl1_hdr[55:0]),
     .cpl_data          (cpl1_data),
     .cpl_dw_en         (cpl1_dw_en),
     .cpl_sop           (cpl1_sop),
@@ -488,11 +517,11 @@ module mattoon_p2p
 
   mattoon_slice u_slice2 (
     .clk_core          (clk_core),
-    .rst_core_n        (rst_core_n),
+    .rst_core_n        (slice_rst_n[2]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
-    .scan_in           (scan_in[77:54]),
-    .scan_out          (scan_out[77:54]),
+    .scan_in           (slice_scan_in[2]),
+    .scan_out          (slice_scan_out[2]),
     .slice_id          (2'd2),
     .req_valid         (req2_valid),
     .req_hdr           (req2_hdr),
@@ -508,7 +537,7 @@ module mattoon_p2p
     .fab_cpl_data      (fab_cpl2_data),
     .fab_cpl_credit    (fab_cpl2_credit),
     .cpl_valid         (cpl2_valid),
-    .cpl_hdr           (cpl2_hdr),
+    .cpl_hdr           (cpl2_hdr[55:0]),
     .cpl_data          (cpl2_data),
     .cpl_dw_en         (cpl2_dw_en),
     .cpl_sop           (cpl2_sop),
@@ -537,11 +566,11 @@ module mattoon_p2p
 
   mattoon_slice u_slice3 (
     .clk_core          (clk_core),
-    .rst_core_n        (rst_core_n),
+    .rst_core_n        (slice_rst_n[3]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
-    .scan_in           (scan_in[101:78]),
-    .scan_out          (scan_out[101:78]),
+    .scan_in           (slice_scan_in[3]),
+    .scan_out          (slice_scan_out[3]),
     .slice_id          (2'd3),
     .req_valid         (req3_valid),
     .req_hdr           (req3_hdr),
@@ -557,7 +586,7 @@ module mattoon_p2p
     .fab_cpl_data      (fab_cpl3_data),
     .fab_cpl_credit    (fab_cpl3_credit),
     .cpl_valid         (cpl3_valid),
-    .cpl_hdr           (cpl3_hdr),
+    .cpl_hdr           (cpl3_hdr[55:0]),
     .cpl_data          (cpl3_data),
     .cpl_dw_en         (cpl3_dw_en),
     .cpl_sop           (cpl3_sop),

@@ -20,7 +20,7 @@ module mattoon_slice
   output logic         req_ready,
   output logic         req_np_ready,
   output logic         cpl_valid,
-  output logic [127:0] cpl_hdr,
+  output logic [55:0]  cpl_hdr,          // cpl_hdr_t without its reserved bits
   output logic [511:0] cpl_data,
   output logic [15:0]  cpl_dw_en,
   output logic         cpl_sop,
@@ -346,6 +346,11 @@ module mattoon_slice
   );
 
   // COMPLETION PATH
+  // The reserved header bits are tied at the top, so they leave no pins without timing.
+  cpl_hdr_t cpl_header;
+
+  assign cpl_hdr = cpl_header[55:0];
+
   cpl_path u_cpl_path (
     .clk                (clk_core),
     .rst_n              (rst_n),
@@ -358,7 +363,7 @@ module mattoon_slice
     .fab_cpl_credit     (fab_cpl_credit),
     .link_ready         (fab_link_ready),
     .cpl_valid          (cpl_valid),
-    .cpl_hdr            (cpl_hdr),
+    .cpl_hdr            (cpl_header),
     .cpl_data           (cpl_data),
     .cpl_dw_en          (cpl_dw_en),
     .cpl_sop            (cpl_sop),
