@@ -108,6 +108,12 @@ set_output_delay {*}$core -min 0 $scan_out
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 250 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
+  # Layout only: scan_en and the scan ports change at the shift clock. Sign-off times them at
+  # 10 ns in shift mode and holds them still in func mode, so the flow keeps their hold checks
+  # and drops the 1 GHz setup.
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # WEST: RESETS
