@@ -96,6 +96,8 @@ proc edge_point {edge along_value} {
 set placed 0
 foreach edge {north south west east} {
   set middle_zones($edge) {}
+  set tied($edge) {}
+  set last_aligned 0.0
   set along [expr {$edge in {north south} ? "x" : "y"}]
   foreach pin [dict get $order $edge] {
     lassign $pin name layer flag
@@ -110,8 +112,11 @@ foreach edge {north south west east} {
           set target $iterm
         }
       }
+      # A port tied at the top faces no block pin. It goes on a free track after
+      # the last aligned pin before it in the order.
       if {$target eq ""} {
-        error "$name is marked align but its net reaches no block pin"
+        lappend tied($edge) [list $name $layer $last_aligned]
+        continue
       }
       set box [$target getBBox]
       set position [on_track $layer [microns [expr {$along eq "x" ? [$box xCenter] : [$box yCenter]}]] $along]
@@ -120,7 +125,31 @@ foreach edge {north south west east} {
     }
     place_pin -pin_name $name -layer $layer -location [edge_point $edge $position] -force_to_die_boundary
     lappend middle_zones($edge) [list [expr {$position - $pin_middle_clearance}] [expr {$position + $pin_middle_clearance}]]
+    set taken($edge,[dbu $position]) 1
+    set last_aligned $position
     incr placed
+  }
+}
+
+# TIED PINS
+# Every second track from the anchor on is tried, and a track next to a taken
+# one is skipped.
+foreach edge {north south west east} {
+  set along [expr {$edge in {north south} ? "x" : "y"}]
+  foreach pin $tied($edge) {
+    lassign $pin name layer anchor
+    lassign $::track_steps($layer,$along) first pitch
+    set track [dbu [on_track $layer $anchor $along]]
+    while {[info exists taken($edge,$track)] || [info exists taken($edge,[expr {$track - $pitch}])]
+           || [info exists taken($edge,[expr {$track + $pitch}])]} {
+      incr track [expr {2 * $pitch}]
+    }
+    place_pin -pin_name $name -layer $layer -location [edge_point $edge [microns $track]] -force_to_die_boundary
+    set taken($edge,$track) 1
+    incr placed
+  }
+  if {[llength $tied($edge)] > 0} {
+    puts "$edge edge: [llength $tied($edge)] tied pins placed beside their aligned neighbours"
   }
 }
 

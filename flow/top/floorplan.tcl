@@ -17,8 +17,11 @@ set own_macro_area [expr {$macro_area - $slices * $slice_width * $slice_height}]
 # tracker macros fill a region at the utilization target. Slices step by a
 # multiple of slice_x_pitch, so that each copy meets the sites and the M5
 # tracks as the slice itself did.
+# Bands of rows north and south of the slices hold the top's port buffers,
+# right across from the slice pins that they serve.
 set rows [expr {int(ceil($slice_height / $row_height - 1e-6))}]
-set core_height [expr {$rows * $row_height}]
+set port_band [expr {$port_band_rows * $row_height}]
+set core_height [expr {$rows * $row_height + 2 * $port_band}]
 set west_width [expr {($cell_area + $own_macro_area) * 100.0 / $core_utilization / $core_height}]
 set tracker_span [expr {$west_band + 4 * $tracker_width + 2 * $tracker_pin_gap + 2 * $macro_halo}]
 set west_width [expr {max($west_width, $tracker_span)}]
@@ -36,7 +39,7 @@ puts [format "core %.3f x %.3f um, top region %.1f um wide, slices every %.3f um
 
 set x $first_slice
 foreach inst $slice_insts {
-  put_macro $inst $x $core_margin R0
+  put_macro $inst $x [expr {$core_margin + $port_band}] R0
   set x [expr {$x + $slice_pitch}]
 }
 
@@ -56,3 +59,26 @@ put_macro $fourth $x $core_margin R0
 add_macro_halos
 set mouths [block_channel_mouths]
 puts "soft blockages at [llength $mouths] channel mouths"
+
+# RELAY FENCES
+# Relay c sits in the channel west of slice c. Relay 0 shares the top's own
+# region with the units it serves; the registers of relays 1 to 3 are fenced
+# into their channels, so each hop between slices stays one channel long.
+set block [ord::get_db_block]
+set fenced 0
+for {set c 1} {$c < $slices} {incr c} {
+  set channel_lx [expr {$first_slice + ($c - 1) * $slice_pitch + $slice_width}]
+  set channel_ux [expr {$first_slice + $c * $slice_pitch}]
+  set region [odb::dbRegion_create $block "relay_channel_$c"]
+  odb::dbBox_create $region [dbu $channel_lx] [dbu [expr {$core_margin + $port_band}]] [dbu $channel_ux] \
+    [dbu [expr {$core_uy - $port_band}]]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region "relay_registers_$c"]
+  foreach inst [$block getInsts] {
+    if {[string first "g_channel\[$c\]." [string map {\\ ""} [$inst getName]]] >= 0} {
+      $group addInst $inst
+      incr fenced
+    }
+  }
+}
+puts "relay cells fenced into the channels: $fenced"

@@ -10,6 +10,7 @@ foreach view_corner {SS FF TT} {
 set slices 4
 set core_utilization 46.0                 ;# top logic region: its cells with scan flops, and its macros
 set core_margin 2.16
+set port_band_rows 8                      ;# 2.16 um, a whole number of M2 and M4 tracks
 set slice_channel 12.0                    ;# at most, between neighbouring slices
 set west_band 8.1                         ;# configuration registers west of the tracker macros
 set tracker_pin_gap 8.1                   ;# between the pin edges of a facing macro pair
