@@ -42,12 +42,32 @@
       "rtl/mattoon_p2p.sv",
       "rtl/sram_256x32.sv",
       "rtl/sync_2ff.sv",
+      "rtl/macros/fakeram7_256x32.sv",
       "tb/ref_model.sv",
+      "tb/scoreboard.sv",
+      "tb/bench_pkg.sv",
+      "tb/fabric_model.sv",
+      "tb/port_model.sv",
+      "tb/cfg_driver.sv",
       "tb/mattoon_tb.sv"
     ],
     "inc": [],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=port_backpressure",
+      "+test=merge_order",
+      "+test=reservation",
+      "+test=completion_error",
+      "+test=timeout",
+      "+test=posted_pass",
+      "+test=window_update",
+      "+test=core_reset",
+      "+test=ref_reset",
+      "+test=config"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/ref_model.sv",

@@ -45,9 +45,31 @@
   ],
   "bench": {
     "top": "mattoon_tb",
-    "files": ["tb/ref_model.sv", "tb/mattoon_tb.sv"],
+    "files": [
+      "tb/ref_model.sv",
+      "tb/scoreboard.sv",
+      "tb/bench_pkg.sv",
+      "tb/fabric_model.sv",
+      "tb/port_model.sv",
+      "tb/cfg_driver.sv",
+      "tb/mattoon_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=port_backpressure",
+      "+test=merge_order",
+      "+test=reservation",
+      "+test=completion_error",
+      "+test=timeout",
+      "+test=posted_pass",
+      "+test=window_update",
+      "+test=core_reset",
+      "+test=ref_reset",
+      "+test=config"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/ref_model.sv",

@@ -1,0 +1,1390 @@
+module mattoon_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import mattoon_pkg::*;
+  import mattoon_ref_model::*;
+  import mattoon_scoreboard::*;
+  import mattoon_bench::*;
+
+  // CLOCKS AND RESETS
+  logic clk_core = 1'b0;
+  logic clk_ref = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ref_n = 1'b0;
+  real period_ns = 1.0;
+  bit ref_running = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // clk_ref starts off the core edges, as an asynchronous clock would
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      if (ref_running)
+        clk_ref = ~clk_ref;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  always @(posedge clk_ref)
+    if (rst_ref_n)
+      tick <= tick + 1;
+
+  // DESIGN
+  logic         req_valid [PORTS];
+  req_hdr_t     req_hdr [PORTS];
+  logic         req_ready [PORTS];
+  logic         req_np_ready [PORTS];
+  logic         fab_req_valid [PORTS];
+  fab_req_hdr_t fab_req_hdr [PORTS];
+  logic         fab_req_credit [PORTS];
+  logic         fab_req_np_credit [PORTS];
+  logic         fab_link_ready [PORTS];
+  logic         fab_cpl_valid [PORTS];
+  fab_cpl_hdr_t fab_cpl_hdr [PORTS];
+  logic [511:0] fab_cpl_data [PORTS];
+  logic         fab_cpl_credit [PORTS];
+  logic         cpl_valid [PORTS];
+  cpl_hdr_t     cpl_hdr [PORTS];
+  logic [511:0] cpl_data [PORTS];
+  logic [15:0]  cpl_dw_en [PORTS];
+  logic         cpl_sop [PORTS];
+  logic         cpl_eop [PORTS];
+  logic         cpl_ready [PORTS];
+  logic         cfg_in_valid;
+  logic [63:0]  cfg_in_data;
+  logic         cfg_in_ready;
+  logic         cfg_out_valid;
+  logic [63:0]  cfg_out_data;
+  logic         cfg_out_ready;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+`define MATTOON_TB_PORT(p) \
+    .req``p``_valid        (req_valid[p]), \
+    .req``p``_hdr          (req_hdr[p]), \
+    .req``p``_ready        (req_ready[p]), \
+    .req``p``_np_ready     (req_np_ready[p]), \
+    .fab_req``p``_valid    (fab_req_valid[p]), \
+    .fab_req``p``_hdr      (fab_req_hdr[p]), \
+    .fab_req``p``_credit   (fab_req_credit[p]), \
+    .fab_req``p``_np_credit(fab_req_np_credit[p]), \
+    .fab_link``p``_ready   (fab_link_ready[p]), \
+    .fab_cpl``p``_valid    (fab_cpl_valid[p]), \
+    .fab_cpl``p``_hdr      (fab_cpl_hdr[p]), \
+    .fab_cpl``p``_data     (fab_cpl_data[p]), \
+    .fab_cpl``p``_credit   (fab_cpl_credit[p]), \
+    .cpl``p``_valid        (cpl_valid[p]), \
+    .cpl``p``_hdr          (cpl_hdr[p]), \
+    .cpl``p``_data         (cpl_data[p]), \
+    .cpl``p``_dw_en        (cpl_dw_en[p]), \
+    .cpl``p``_sop          (cpl_sop[p]), \
+    .cpl``p``_eop          (cpl_eop[p]), \
+    .cpl``p``_ready        (cpl_ready[p])
+
+  mattoon_p2p dut (
+    .clk_core      (clk_core),
+    .clk_ref       (clk_ref),
+    .rst_core_n    (rst_core_n),
+    .rst_ref_n     (rst_ref_n),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_ready (cfg_out_ready),
+    `MATTOON_TB_PORT(0),
+    `MATTOON_TB_PORT(1),
+    `MATTOON_TB_PORT(2),
+    `MATTOON_TB_PORT(3)
+  );
+
+`undef MATTOON_TB_PORT
+
+  // PORT, FABRIC AND CONFIGURATION MODELS
+  for (genvar p = 0; p < PORTS; p++) begin : lane
+    mattoon_port_model #(.PORT(p)) u_port (
+      .clk          (clk_core),
+      .rst_core_n   (rst_core_n),
+      .req_valid    (req_valid[p]),
+      .req_hdr      (req_hdr[p]),
+      .req_ready    (req_ready[p]),
+      .req_np_ready (req_np_ready[p]),
+      .cpl_valid    (cpl_valid[p]),
+      .cpl_hdr      (cpl_hdr[p]),
+      .cpl_data     (cpl_data[p]),
+      .cpl_dw_en    (cpl_dw_en[p]),
+      .cpl_sop      (cpl_sop[p]),
+      .cpl_eop      (cpl_eop[p]),
+      .cpl_ready    (cpl_ready[p])
+    );
+
+    mattoon_fabric_model #(.PORT(p)) u_fabric (
+      .clk               (clk_core),
+      .fab_req_valid     (fab_req_valid[p]),
+      .fab_req_hdr       (fab_req_hdr[p]),
+      .fab_req_credit    (fab_req_credit[p]),
+      .fab_req_np_credit (fab_req_np_credit[p]),
+      .fab_link_ready    (fab_link_ready[p]),
+      .fab_cpl_valid     (fab_cpl_valid[p]),
+      .fab_cpl_hdr       (fab_cpl_hdr[p]),
+      .fab_cpl_data      (fab_cpl_data[p]),
+      .fab_cpl_credit    (fab_cpl_credit[p])
+    );
+  end
+
+  mattoon_cfg_driver u_cfg (
+    .clk           (clk_core),
+    .rst_core_n    (rst_core_n),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_ready (cfg_out_ready)
+  );
+
+  // RESET BEHAVIOUR
+  longint first_ready [PORTS];
+  longint first_np_ready [PORTS];
+  longint first_cfg_ready = -1;
+
+  function automatic void check_quiet(string when);
+    for (int p = 0; p < PORTS; p++)
+      if (req_ready[p] || req_np_ready[p] || cpl_valid[p] || fab_link_ready[p])
+        fail($sformatf("port %0d %s: req_ready=%0b req_np_ready=%0b cpl_valid=%0b fab_link_ready=%0b, all must be low",
+                       p, when, req_ready[p], req_np_ready[p], cpl_valid[p], fab_link_ready[p]));
+    if (cfg_in_ready)
+      fail($sformatf("cfg_in_ready high %s", when));
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (checking) begin
+      if (!rst_core_n)
+        check_quiet("in core reset");
+      else begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (first_ready[p] < 0 && req_ready[p])
+            first_ready[p] = cycle;
+          if (first_np_ready[p] < 0 && req_np_ready[p] && req_ready[p])
+            first_np_ready[p] = cycle;
+        end
+        if (first_cfg_ready < 0 && cfg_in_ready)
+          first_cfg_ready = cycle;
+      end
+    end
+  end
+
+  // WATCHDOG
+  longint watchdog = 200000;
+
+  always @(posedge clk_core)
+    if (cycle > watchdog)
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog));
+
+  // HELPERS
+  string test_name;
+  int seed;
+  longint unsigned state;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_links();
+    int waited;
+    waited = 0;
+    forever begin
+      bit all_up;
+      @(posedge clk_core);
+      all_up = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        all_up &= fab_link_ready[p];
+      if (all_up)
+        break;
+      if (++waited > 200)
+        fail("fab_link_ready still low 200 cycles after rst_core_n was released");
+    end
+  endtask
+
+  task automatic power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      fabric_knobs[p] = fabric_default();
+      port_knobs[p] = port_default();
+      first_ready[p] = -1;
+      first_np_ready[p] = -1;
+      first_accept_after_reset[p] = -1;
+    end
+    rst_core_n = 1'b0;
+    rst_ref_n = 1'b0;
+    wait_cycles(4);
+    checking = 1'b1;
+    wait_cycles(60);
+    #(period_ns * 0.3);
+    rst_ref_n = 1'b1;
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    wait_links();
+  endtask
+
+  // Asserts rst_core_n between edges and holds it for the given number of cycles.
+  task automatic core_reset(int length);
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    $display("rst_core_n asserted after cycle %0d", cycle);
+    sb.core_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      first_ready[p] = -1;
+      first_np_ready[p] = -1;
+      first_accept_after_reset[p] = -1;
+    end
+    first_cfg_ready = -1;
+    u_cfg.first_accept_after_reset = -1;
+    #(period_ns * 0.1);
+    check_quiet("just after rst_core_n fell");
+    wait_cycles(length);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    $display("rst_core_n released after cycle %0d", cycle);
+  endtask
+
+  task automatic set_window(int index, longint base_page, longint limit_page, int ways, int granule,
+                            logic [23:0] ports, bit enable = 1'b1);
+    u_cfg.write_window(index, make_window(base_page, limit_page, enable, ways, granule, ports));
+  endtask
+
+  function automatic longint page(longint number);
+    return number << 10;
+  endfunction
+
+  // Window map used by most runs (pages of 4 KB):
+  //   0 100-1FF one way; 1 200-2FF two ways 256 B; 2 300-3FF four ways 256 B; 3 400-4FF eight ways 1 KB;
+  //   4 500-5FF two ways 4 KB; 5 600 and 6 601 single pages with different targets; 7 0F0-100 under
+  //   window 0 at page 100; 8 700-7FF four ways 2 KB. Everything else is unmapped.
+  task automatic standard_windows();
+    set_window(0, 'h100, 'h1FF, 0, 0, port_list(1));
+    set_window(1, 'h200, 'h2FF, 1, 0, port_list(2, 3));
+    set_window(2, 'h300, 'h3FF, 2, 0, port_list(4, 5, 6, 7));
+    set_window(3, 'h400, 'h4FF, 3, 2, port_list(0, 1, 2, 3, 4, 5, 6, 7));
+    set_window(4, 'h500, 'h5FF, 1, 4, port_list(0, 5));
+    set_window(5, 'h600, 'h600, 0, 0, port_list(6));
+    set_window(6, 'h601, 'h601, 1, 1, port_list(7, 3));
+    set_window(7, 'h0F0, 'h100, 0, 0, port_list(4));
+    set_window(8, 'h700, 'h7FF, 2, 3, port_list(1, 2, 3, 4));
+  endtask
+
+  task automatic mixed_regions(int max_read);
+    regions.delete();
+    add_region(page('h100), page('h100), 3, 1, 0, 1, 256, 1, 1);
+    add_region(page('h200), page('h100), 2, 1, 0, 1, max_read, 1, 1);
+    add_region(page('h200), page('h100), 2, 64, 48, 32, 32, 1, 0);
+    add_region(page('h300), page('h100), 2, 1, 0, 1, max_read, 1, 1);
+    add_region(page('h400), page('h100), 2, 1, 0, 1, 512, 1, 1);
+    add_region(page('h500), page('h100), 1, 1, 0, 1, 256, 1, 1);
+    add_region(page('h600) + 'h200, 'h400, 1, 1, 0, 300, 700, 1, 1, 1'b1);
+    add_region(page('h0F0), page('h11), 1, 1, 0, 1, 64, 1, 1);
+    add_region(page('h700), page('h100), 1, 1, 0, 1, 512, 1, 1);
+    add_region(page('h050), page('h10), 1, 1, 0, 1, 32, 1, 1);
+  endtask
+
+  function automatic req_hdr_t read_at(longint addr, int length);
+    return request(1'b0, addr, length, state);
+  endfunction
+
+  function automatic req_hdr_t write_at(longint addr, int length);
+    return request(1'b1, addr, length, state);
+  endfunction
+
+  // Queues a request on a port and returns the identifier the scoreboard will know it by.
+  function automatic int unsigned push(int port, req_hdr_t hdr);
+    hdr.prefix[31:0] = new_id();
+    source_q[port].push_back(hdr);
+    return hdr.prefix[31:0];
+  endfunction
+
+  function automatic int unsigned push_planned(int port, req_hdr_t hdr, fabric_plan_t plan);
+    int unsigned id;
+    id = push(port, hdr);
+    fabric_plan[id] = plan;
+    return id;
+  endfunction
+
+  function automatic bench_request find(int unsigned id);
+    return sb.by_id.exists(id) ? sb.by_id[id] : null;
+  endfunction
+
+  task automatic wait_issued(int unsigned id, int pieces, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (issued(id) < pieces) begin
+      @(posedge clk_core);
+      if (++waited > limit)
+        fail($sformatf("request %0d: %0d pieces expected on the fabric within %0d cycles", id, pieces, limit));
+    end
+  endtask
+
+  task automatic wait_done(int unsigned id, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!finished(id)) begin
+      @(posedge clk_core);
+      if (++waited > limit)
+        fail($sformatf("request %0d not complete within %0d cycles: %s", id, limit,
+                       find(id) == null ? "never accepted" : sb.first_outstanding()));
+    end
+  endtask
+
+  function automatic int issued(int unsigned id);
+    bench_request r;
+    r = find(id);
+    if (r == null)
+      return 0;
+    return r.issued;
+  endfunction
+
+  function automatic bit finished(int unsigned id);
+    bench_request r;
+    r = find(id);
+    if (r == null)
+      return 1'b0;
+    return r.done;
+  endfunction
+
+  function automatic int piece_beats(int unsigned id, int piece);
+    return (int'(find(id).model.pieces[piece].length) + BEAT_DWORDS - 1) / BEAT_DWORDS;
+  endfunction
+
+  // Sends whole pieces in the given order, one beat a cycle where credits allow.
+  function automatic void script_pieces(int port, int unsigned id, int order[$]);
+    script_entry_t entry;
+    foreach (order[i]) begin
+      entry.id = id;
+      entry.piece = order[i];
+      for (int b = 0; b < piece_beats(id, order[i]); b++)
+        fabric_script[port].push_back(entry);
+    end
+  endfunction
+
+  // Sends single beats: each entry is the next beat of that piece, or -1 for an idle cycle.
+  function automatic void script_beats(int port, int unsigned id, int order[$]);
+    script_entry_t entry;
+    foreach (order[i]) begin
+      entry.id = id;
+      entry.piece = order[i];
+      fabric_script[port].push_back(entry);
+    end
+  endfunction
+
+  function automatic bit busy();
+    for (int p = 0; p < PORTS; p++)
+      if (source_q[p].size() != 0 || port_presenting[p] || fabric_script[p].size() != 0)
+        return 1'b1;
+    return sb.outstanding() != 0;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    int waited;
+    for (int p = 0; p < PORTS; p++)
+      port_knobs[p].generate_on = 1'b0;
+    waited = 0;
+    while (busy()) begin
+      @(posedge clk_core);
+      if (++waited > limit)
+        fail($sformatf("%0d requests still outstanding %0d cycles into the drain, first %s", sb.outstanding(),
+                       limit, sb.first_outstanding()));
+    end
+    check(sb.close_all());
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_cfg_idle();
+    while (!u_cfg.idle())
+      @(posedge clk_core);
+  endtask
+
+  task automatic check_stats();
+    logic [63:0] value;
+    wait_cfg_idle();
+    for (int s = 0; s < PORTS; s++) begin
+      u_cfg.expect_reg(s, SLICE_STAT_UNMATCHED, 64'(sb.unmatched[s]));
+      u_cfg.expect_reg(s, SLICE_STAT_ERROR, 64'(sb.errors[s]));
+      u_cfg.expect_reg(s, SLICE_STAT_TIMEOUT, 64'(sb.notices[s]));
+      u_cfg.read_reg(s, SLICE_STAT_LATE, value);
+      if (longint'(value) < sb.late_sure[s] || longint'(value) > sb.late_sure[s] + sb.late_maybe[s])
+        fail($sformatf("slice %0d STAT_LATE is %0d, expected %0d to %0d", s, value, sb.late_sure[s],
+                       sb.late_sure[s] + sb.late_maybe[s]));
+    end
+    u_cfg.expect_reg(0, TOP_TIMEOUT_COUNT, 64'(sb.timeouts_total));
+  endtask
+
+  task automatic set_timeout(int ticks);
+    u_cfg.write_reg(TOP_TIMEOUT_TICKS, 64'(ticks));
+    u_cfg.expect_reg(0, TOP_TIMEOUT_TICKS, 64'(ticks));
+  endtask
+
+  task automatic pass();
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic void all_fabrics(fabric_knobs_t knobs);
+    for (int p = 0; p < PORTS; p++)
+      fabric_knobs[p] = knobs;
+  endfunction
+
+  function automatic void all_ports_ready(ready_mode_t mode, int permille = 1000);
+    for (int p = 0; p < PORTS; p++) begin
+      port_knobs[p].ready_mode = mode;
+      port_knobs[p].ready_permille = permille;
+    end
+  endfunction
+
+  function automatic void generate_all(bit on, int read_permille);
+    for (int p = 0; p < PORTS; p++) begin
+      port_knobs[p].generate_on = on;
+      port_knobs[p].read_permille = read_permille;
+    end
+  endfunction
+
+  function automatic int least(longint values[PORTS]);
+    longint low;
+    low = values[0];
+    for (int p = 1; p < PORTS; p++)
+      if (values[p] < low)
+        low = values[p];
+    return int'(low);
+  endfunction
+
+  // WORKLOAD
+  // Sources always valid and sinks always ready. The header rate is measured on unsplit
+  // requests, the beat rate on mixed reads that include split pieces of a single beat.
+  task automatic run_workload();
+    longint start[PORTS];
+    longint rate[PORTS];
+    int window;
+    int out_of_order;
+    int in_order;
+    fabric_knobs_t knobs;
+    window = 2000;
+    watchdog = 40000;
+    standard_windows();
+    knobs = fabric_default();
+    knobs.credit_delay = 1;
+    knobs.latency_min = 16;
+    knobs.latency_max = 40;
+    all_fabrics(knobs);
+
+    // header rate
+    regions.delete();
+    add_region(page('h100), page('h100), 3, 1, 0, 1, 64, 0, 1);
+    add_region(page('h500), page('h100), 1, 1, 0, 1, 128, 0, 1);
+    add_region(page('h100), page('h100), 1, 1, 0, 1, 16, 1, 0);
+    add_region(page('h500), page('h100), 1, 1, 0, 1, 32, 1, 0);
+    generate_all(1'b1, 200);
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++)
+      start[p] = port_accepted[p];
+    $display("FIGURE workload_header_start_ns %0d", longint'($realtime));
+    wait_cycles(window);
+    for (int p = 0; p < PORTS; p++)
+      rate[p] = (port_accepted[p] - start[p]) * 1000 / window;
+    $display("FIGURE header_rate_permille %0d", least(rate));
+    $display("header rate per slice (permille): %0d %0d %0d %0d", rate[0], rate[1], rate[2], rate[3]);
+    drain();
+
+    // completion beat rate, pieces answered in any order
+    regions.delete();
+    add_region(page('h200), page('h100), 4, 64, 48, 32, 32, 1, 0);
+    add_region(page('h200), page('h100), 3, 64, 0, 128, 128, 1, 0);
+    add_region(page('h100), page('h100), 3, 1, 0, 16, 128, 1, 0);
+    add_region(page('h100), page('h100), 1, 1, 0, 1, 64, 0, 1);
+    generate_all(1'b1, 1000);
+    wait_cycles(500);
+    $display("FIGURE workload_beat_start_ns %0d", longint'($realtime));
+    beat_window("pieces in any order", window, out_of_order);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    $display("FIGURE beat_rate_permille %0d", out_of_order);
+    $display("peak parents %0d, peak reserved beats %0d on slice 0", sb.parents_peak[0], sb.reserved_peak[0]);
+    drain();
+
+    // the same reads with every piece answered in issue order, for comparison
+    knobs.reorder = 1'b0;
+    knobs.latency_min = 28;
+    knobs.latency_max = 28;
+    all_fabrics(knobs);
+    generate_all(1'b1, 1000);
+    wait_cycles(500);
+    beat_window("pieces in issue order", window, in_order);
+    $display("FIGURE beat_rate_in_order_permille %0d", in_order);
+    drain();
+    check_stats();
+  endtask
+
+  // Port beats per 1000 cycles. The rate's condition is a fabric that always sends and a port
+  // that is always ready, so a window in which some fabric had no beat ready fails the run.
+  task automatic beat_window(string label, int window, output int worst);
+    longint port_start[PORTS];
+    longint sent[PORTS];
+    longint no_credit[PORTS];
+    longint no_beat[PORTS];
+    longint rate[PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      port_start[p] = port_beats[p];
+      sent[p] = fabric_beats_sent[p];
+      no_credit[p] = fabric_no_credit[p];
+      no_beat[p] = fabric_no_beat[p];
+    end
+    wait_cycles(window);
+    for (int p = 0; p < PORTS; p++) begin
+      rate[p] = (port_beats[p] - port_start[p]) * 1000 / window;
+      $display("%s, slice %0d: %0d port beats and %0d fabric beats in %0d cycles, %0d cycles without a completion credit",
+               label, p, port_beats[p] - port_start[p], fabric_beats_sent[p] - sent[p], window,
+               fabric_no_credit[p] - no_credit[p]);
+      if (fabric_no_beat[p] != no_beat[p])
+        fail($sformatf("%s: the fabric of slice %0d had no beat to send in %0d cycles of the beat-rate window",
+                       label, p, fabric_no_beat[p] - no_beat[p]));
+      if (port_knobs[p].ready_mode != READY_ALWAYS)
+        fail($sformatf("%s: port %0d was not always ready in the beat-rate window", label, p));
+    end
+    worst = least(rate);
+    $display("%s, beat rate per slice (permille): %0d %0d %0d %0d", label, rate[0], rate[1], rate[2], rate[3]);
+  endtask
+
+  // LATENCY
+  // One request at a time, so nothing contends. Both figures are the worst case seen.
+  task automatic run_latency();
+    int header_worst;
+    int completion_worst;
+    int latency;
+    int unsigned id;
+    req_hdr_t shapes[$];
+    fabric_knobs_t knobs;
+    watchdog = 30000;
+    standard_windows();
+    knobs = fabric_default();
+    knobs.latency_min = 10;
+    knobs.latency_max = 10;
+    knobs.reorder = 1'b0;
+    all_fabrics(knobs);
+    header_worst = 0;
+    completion_worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      shapes.delete();
+      shapes.push_back(write_at(page('h100) + 64, 16));
+      shapes.push_back(read_at(page('h100) + 128, 16));
+      shapes.push_back(read_at(page('h100) + 261, 9));
+      shapes.push_back(read_at(page('h100) + 512, 64));
+      shapes.push_back(read_at(page('h200) + 48, 32));
+      shapes.push_back(read_at(page('h300) + 7, 200));
+      shapes.push_back(write_at(page('h300) + 40, 100));
+      foreach (shapes[i]) begin
+        id = push(p, shapes[i]);
+        wait_done(id);
+        wait_cycles(30);
+        latency = int'(find(id).issue_cycle[0] - find(id).accept_cycle - 1);
+        if (latency > header_worst)
+          header_worst = latency;
+        if (!shapes[i].write) begin
+          latency = int'(find(id).first_port_cycle - find(id).first_fabric_cycle - 1);
+          if (latency > completion_worst)
+            completion_worst = latency;
+        end
+      end
+    end
+    $display("FIGURE header_latency_cycles %0d", header_worst);
+    $display("FIGURE completion_latency_cycles %0d", completion_worst);
+    check_stats();
+  endtask
+
+  // MERGE ORDER
+  // Pieces of one split read returned in chosen orders, back to back, so that each
+  // hand-off between the bypass and the merge buffer is taken.
+  task automatic merge_order_on(int port);
+    int orders[$][$];
+    int unsigned id;
+    fabric_plan_t plan;
+    req_hdr_t hdr;
+    longint base;
+    plan = plan_default();
+    plan.hold = 1'b1;
+    base = page('h300 + 8 * port);
+
+    // three pieces of four beats
+    orders = '{'{1, 0, 2}, '{2, 1, 0}, '{0, 2, 1}, '{1, 2, 0}, '{2, 0, 1}, '{0, 1, 2}};
+    foreach (orders[i]) begin
+      id = push_planned(port, read_at(base + 64 * (i % 3), 192), plan);
+      wait_issued(id, 3);
+      script_pieces(port, id, orders[i]);
+      wait_done(id);
+    end
+
+    // unaligned, so the first piece rotates into two port beats
+    orders = '{'{1, 0, 2, 3}, '{3, 2, 1, 0}, '{0, 3, 1, 2}};
+    foreach (orders[i]) begin
+      id = push_planned(port, read_at(base + 1024 + 64 * i + 5, 192), plan);
+      wait_issued(id, 4);
+      script_pieces(port, id, orders[i]);
+      wait_done(id);
+    end
+
+    // pieces paused inside and between them by idle cycles (-1)
+    id = push_planned(port, read_at(base + 2048 + 11, 181), plan);
+    wait_issued(id, 3);
+    script_beats(port, id, '{1, -1, 1, 1, 1, 0, 0, -1, 0, 0, 2, 2, 2, -1, 2});
+    wait_done(id);
+    id = push_planned(port, read_at(base + 2048 + 512, 192), plan);
+    wait_issued(id, 3);
+    script_beats(port, id, '{0, 0, -1, 0, 0, 1, -1, 1, 1, -1, -1, 1, 2, 2, -1, 2, 2});
+    wait_done(id);
+    id = push_planned(port, read_at(base + 2048 + 768, 192), plan);
+    wait_issued(id, 3);
+    script_beats(port, id, '{1, 1, 1, -1, 1, 2, -1, 2, 2, 2, 0, 0, -1, 0, -1, -1, 0});
+    wait_done(id);
+
+    // single-beat pieces
+    orders = '{'{1, 0}, '{0, 1}};
+    foreach (orders[i]) begin
+      id = push_planned(port, read_at(page('h200 + 8 * port) + 128 * i + 48, 32), plan);
+      wait_issued(id, 2);
+      script_pieces(port, id, orders[i]);
+      wait_done(id);
+    end
+    orders = '{'{2, 1, 0}, '{1, 0, 2}, '{0, 2, 1}, '{2, 0, 1}};
+    foreach (orders[i]) begin
+      id = push_planned(port, read_at(base + 3072 + 192 * i + 48, 96), plan);
+      wait_issued(id, 3);
+      script_pieces(port, id, orders[i]);
+      wait_done(id);
+    end
+
+    // two parents at once, their pieces crossed
+    begin
+      int unsigned other;
+      id = push_planned(port, read_at(base + 4096 + 16, 112), plan);
+      other = push_planned(port, read_at(base + 4096 + 512, 128), plan);
+      wait_issued(id, 2);
+      wait_issued(other, 2);
+      script_pieces(port, id, '{1});
+      script_pieces(port, other, '{1});
+      script_pieces(port, id, '{0});
+      script_pieces(port, other, '{0});
+      wait_done(id);
+      wait_done(other);
+
+      // single-beat pieces, so the two parents alternate at stage 4 in every cycle
+      id = push_planned(port, read_at(base + 4096 + 768 + 48, 32), plan);
+      other = push_planned(port, read_at(base + 4096 + 896 + 48, 32), plan);
+      wait_issued(id, 2);
+      wait_issued(other, 2);
+      script_beats(port, id, '{1});
+      script_beats(port, other, '{1});
+      script_beats(port, id, '{0});
+      script_beats(port, other, '{0});
+      wait_done(id);
+      wait_done(other);
+    end
+  endtask
+
+  task automatic run_merge_order();
+    fabric_knobs_t knobs;
+    watchdog = 60000;
+    standard_windows();
+    all_fabrics(fabric_default());
+
+    fork
+      merge_order_on(0);
+      merge_order_on(1);
+      merge_order_on(2);
+      merge_order_on(3);
+    join
+    drain();
+
+    // reads and writes mixed, every piece answered out of order
+    knobs = fabric_default();
+    knobs.latency_min = 4;
+    knobs.latency_max = 60;
+    all_fabrics(knobs);
+    mixed_regions(512);
+    generate_all(1'b1, 500);
+    all_ports_ready(READY_RANDOM, 800);
+    wait_cycles(3000);
+    drain();
+    check_stats();
+  endtask
+
+  // PORT BACKPRESSURE
+  task automatic run_port_backpressure();
+    fabric_knobs_t knobs;
+    longint sent_before[PORTS];
+    watchdog = 40000;
+    standard_windows();
+    knobs = fabric_default();
+    knobs.latency_min = 4;
+    knobs.latency_max = 16;
+    all_fabrics(knobs);
+    mixed_regions(256);
+    generate_all(1'b1, 800);
+    wait_cycles(400);
+
+    // port stopped while the fabric sends at full rate
+    all_ports_ready(READY_OFF);
+    for (int p = 0; p < PORTS; p++)
+      sent_before[p] = fabric_beats_sent[p];
+    wait_cycles(600);
+    for (int p = 0; p < PORTS; p++)
+      $display("port %0d: fabric sent %0d beats while cpl_ready was low for 600 cycles", p,
+               fabric_beats_sent[p] - sent_before[p]);
+    all_ports_ready(READY_ALWAYS);
+    wait_cycles(300);
+
+    // patterns
+    for (int p = 0; p < PORTS; p++) begin
+      port_knobs[p].ready_mode = READY_BURST;
+      port_knobs[p].burst_on = 1 + p;
+      port_knobs[p].burst_off = 20 - 3 * p;
+    end
+    wait_cycles(800);
+    all_ports_ready(READY_RANDOM, 300);
+    wait_cycles(800);
+    all_ports_ready(READY_OFF);
+    wait_cycles(300);
+    all_ports_ready(READY_RANDOM, 600);
+    drain();
+    check_stats();
+  endtask
+
+  // POSTED WRITES PASS READS
+  // Measures the write rate of a port whose reads are all waiting.
+  task automatic write_rate(string label);
+    longint start[PORTS];
+    longint rate[PORTS];
+    int window;
+    window = 600;
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++)
+      start[p] = port_writes[p];
+    wait_cycles(window);
+    for (int p = 0; p < PORTS; p++) begin
+      rate[p] = (port_writes[p] - start[p]) * 1000 / window;
+      if (rate[p] < 995)
+        fail($sformatf("%s: port %0d took %0d writes per 1000 cycles while its reads waited", label, p, rate[p]));
+    end
+    $display("%s: writes per 1000 cycles %0d %0d %0d %0d", label, rate[0], rate[1], rate[2], rate[3]);
+  endtask
+
+  task automatic run_posted_pass();
+    fabric_knobs_t knobs;
+    watchdog = 40000;
+    standard_windows();
+    knobs = fabric_default();
+    knobs.latency_min = 4;
+    knobs.latency_max = 20;
+    all_fabrics(knobs);
+
+    // switch port 5 stops answering; reads to it hold every tag
+    for (int p = 0; p < PORTS; p++)
+      fabric_knobs[p].silent_ports = 8'b0010_0000;
+    regions.delete();
+    add_region(page('h300) + 64, page('h100), 1, 256, 0, 1, 64, 1, 0);
+    add_region(page('h100), page('h100), 1, 1, 0, 1, 128, 0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      port_knobs[p].generate_on = 1'b1;
+      port_knobs[p].read_permille = 1000;
+    end
+    wait_cycles(500);
+    for (int p = 0; p < PORTS; p++)
+      if (req_np_ready[p])
+        fail($sformatf("port %0d: req_np_ready still high with every tag held by a silent peer", p));
+    write_rate("silent peer");
+    for (int p = 0; p < PORTS; p++)
+      fabric_knobs[p].silent_ports = '0;
+    drain();
+
+    // non-posted credit withheld
+    regions.delete();
+    add_region(page('h200), page('h100), 1, 1, 0, 1, 128, 1, 0);
+    add_region(page('h100), page('h100), 1, 1, 0, 1, 64, 0, 1);
+    for (int p = 0; p < PORTS; p++)
+      fabric_knobs[p].hold_np = 1'b1;
+    generate_all(1'b1, 500);
+    wait_cycles(300);
+    write_rate("non-posted credit withheld");
+    for (int p = 0; p < PORTS; p++)
+      fabric_knobs[p].hold_np = 1'b0;
+    drain();
+
+    // posted credit withheld: reads behind the stuck writes wait with them
+    mixed_regions(128);
+    generate_all(1'b1, 500);
+    for (int p = 0; p < PORTS; p++)
+      fabric_knobs[p].hold_posted = 1'b1;
+    wait_cycles(600);
+    for (int p = 0; p < PORTS; p++)
+      fabric_knobs[p].hold_posted = 1'b0;
+    wait_cycles(200);
+    drain();
+    check_stats();
+  endtask
+
+  // TIMEOUTS
+  task automatic run_timeout();
+    int ticks;
+    int unsigned silent[$];
+    int unsigned middle;
+    fabric_plan_t plan;
+    raw_beat_t raw;
+    int waited;
+    watchdog = 40000;
+    ticks = 150;
+    standard_windows();
+    set_timeout(ticks);
+    all_fabrics(fabric_default());
+
+    // port 0: unsplit reads left unanswered, allocated at different phases of the sweep
+    plan = plan_default();
+    plan.silent_pieces = 1;
+    for (int i = 0; i < 4; i++) begin
+      silent.push_back(push_planned(0, read_at(page('h100) + 4096 * i + 16, 16 + 8 * i), plan));
+      wait_cycles(97 + 61 * i);
+    end
+
+    // port 1: the middle piece of three is never answered
+    plan.silent_pieces = 2;
+    middle = push_planned(1, read_at(page('h300) + 128, 192), plan);
+
+    // traffic that cycles through the tags while the timeouts run
+    regions.delete();
+    add_region(page('h100), page('h100), 1, 1, 0, 1, 32, 1, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      port_knobs[p].generate_on = 1'b1;
+      port_knobs[p].read_permille = 300;
+    end
+
+    waited = 0;
+    while (sb.timeouts_total < 5) begin
+      @(posedge clk_core);
+      if (++waited > 10 * ticks + 4000)
+        fail($sformatf("only %0d of 5 timeouts reported", sb.timeouts_total));
+    end
+
+    // late completions for the retired tags, a tag of another slice and a free tag
+    foreach (silent[i])
+      unpark(0, silent[i]);
+    unpark(1, middle);
+    raw.hdr = '0;
+    raw.data = '0;
+    raw.hdr.tag = {2'd2, 8'h5A};
+    raw.hdr.count = 5'd16;
+    fabric_raw[0].push_back(raw);
+    for (int t = 255; t >= 0; t--)
+      if (sb.tag_owner[3][t] == null) begin
+        raw.hdr.tag = {2'd3, 8'(t)};
+        fabric_raw[3].push_back(raw);
+        break;
+      end
+
+    // tags keep cycling for a further timeout period, so early reuse of a retired tag shows
+    wait_cycles(12 * ticks);
+    drain();
+    check_stats();
+  endtask
+
+  // WINDOW UPDATES
+  task automatic run_window_update();
+    fabric_knobs_t knobs;
+    logic [63:0] value;
+    window_t written;
+    int index;
+    int base;
+    watchdog = 60000;
+    set_window(15, 'h0F0, 'h4FF, 0, 0, port_list(0));
+    set_window(1, 'h200, 'h2FF, 1, 0, port_list(2, 3));
+    set_window(2, 'h300, 'h3FF, 2, 0, port_list(4, 5, 6, 7));
+    set_window(3, 'h100, 'h1FF, 0, 0, port_list(1));
+    knobs = fabric_default();
+    knobs.latency_min = 4;
+    knobs.latency_max = 30;
+    all_fabrics(knobs);
+    regions.delete();
+    add_region(page('h0F0), page('h410), 4, 1, 0, 1, 256, 1, 1);
+    add_region(page('h0F0), page('h410), 2, 64, 40, 48, 48, 1, 1);
+    add_region(page('h1F0), page('h20), 1, 1, 0, 200, 1024, 1, 1, 1'b1);
+    generate_all(1'b1, 500);
+    all_ports_ready(READY_RANDOM, 900);
+    wait_cycles(200);
+
+    for (int n = 0; n < 24; n++) begin
+      index = 1 + rand_below(state, 5);
+      base = 'h0F0 + rand_below(state, 'h400);
+      written = make_window(base, base + rand_below(state, 'h40), rand_below(state, 8) != 0, rand_below(state, 4),
+                            rand_below(state, 5), 24'(rand_next(state)));
+      u_cfg.write_window(index, written);
+      wait_cycles(rand_range(state, 10, 120));
+    end
+    drain();
+
+    // read back every window of every slice
+    for (int s = 0; s < PORTS; s++)
+      for (int w = 0; w < WINDOWS; w++) begin
+        written = sb.window(w);
+        u_cfg.expect_reg(s, int'(SLICE_WINDOW_READ) + 4 * w, {written.base, 12'h0});
+        u_cfg.expect_reg(s, int'(SLICE_WINDOW_READ) + 4 * w + 1, {written.limit, 12'h0});
+        u_cfg.expect_reg(s, int'(SLICE_WINDOW_READ) + 4 * w + 2, 64'(written.target));
+      end
+    check_stats();
+  endtask
+
+  // CORE RESET
+  // Two resets in mid-traffic. Half the ports hold a write through each reset, the other half
+  // present a read as soon as req_np_ready rises, and a register read waits on cfg_in.
+  task automatic run_core_reset();
+    fabric_knobs_t knobs;
+    int unsigned waiting[PORTS];
+    bit read_port;
+    watchdog = 40000;
+    standard_windows();
+    set_timeout(400);
+    knobs = fabric_default();
+    knobs.latency_min = 4;
+    knobs.latency_max = 60;
+    all_fabrics(knobs);
+    mixed_regions(1024);
+    generate_all(1'b1, 600);
+    all_ports_ready(READY_RANDOM, 700);
+
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(700 + 331 * round);
+      generate_all(1'b0, 600);
+      for (int p = 0; p < PORTS; p++)
+        port_drop[p] = 1'b1;
+      fork
+        core_reset(6 + 5 * round);
+        begin
+          wait_cycles(3);
+          for (int p = 0; p < PORTS; p++) begin
+            read_port = ((p / 2) == round);
+            if (read_port)
+              waiting[p] = push(p, read_at(page('h100) + 32 * p + 16, 4));
+            else
+              waiting[p] = push(p, write_at(page('h100) + 32 * p, 8));
+          end
+          u_cfg.post(read_packet(0, TOP_TIMEOUT_TICKS, 64'(TIMEOUT_TICKS_RESET)));
+        end
+      join
+
+      // each waiting transfer goes in the first cycle its port can take it
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        longint first;
+        read_port = ((p / 2) == round);
+        first = read_port ? first_np_ready[p] : first_ready[p];
+        if (find(waiting[p]) == null)
+          fail($sformatf("port %0d: the request waiting through the reset was never taken", p));
+        if (first < 0 || find(waiting[p]).accept_cycle != first)
+          fail($sformatf("port %0d: the %s waiting through the reset was not taken in the first cycle %s (cycle %0d)",
+                         p, read_port ? "read" : "write",
+                         read_port ? "req_ready and req_np_ready were high" : "req_ready was high", first));
+      end
+      if (first_cfg_ready < 0 || u_cfg.first_accept_after_reset != first_cfg_ready)
+        fail($sformatf("cfg_in_ready first high at cycle %0d, but the waiting packet went at cycle %0d",
+                       first_cfg_ready, u_cfg.first_accept_after_reset));
+      drain();
+      check_stats();
+
+      // windows are disabled again, so program them and run on
+      standard_windows();
+      set_timeout(400);
+      generate_all(1'b1, 600);
+    end
+    wait_cycles(800);
+    drain();
+    check_stats();
+  endtask
+
+  function automatic cfg_packet read_packet(int slice, int addr, logic [63:0] expected);
+    cfg_packet p;
+    p = u_cfg.packet(cfg_header(CFG_OP_READ, slice, addr), CFG_ACK_READ, 1'b1, 1'b1);
+    p.has_data = 1'b1;
+    p.data_known = 1'b1;
+    p.data = expected;
+    return p;
+  endfunction
+
+  // REFERENCE RESET
+  task automatic run_ref_reset();
+    fabric_knobs_t knobs;
+    fabric_plan_t plan;
+    int ticks;
+    int waited;
+    watchdog = 40000;
+    ticks = 200;
+    standard_windows();
+    set_timeout(ticks);
+    knobs = fabric_default();
+    knobs.latency_min = 4;
+    knobs.latency_max = 60;
+    all_fabrics(knobs);
+    mixed_regions(256);
+    generate_all(1'b1, 500);
+    plan = plan_default();
+    plan.silent_pieces = 1;
+    void'(push_planned(0, read_at(page('h100) + 300, 8), plan));
+    void'(push_planned(2, read_at(page('h100) + 700, 20), plan));
+    wait_cycles(600);
+
+    // clk_ref also stops for a while inside the reset
+    @(posedge clk_ref);
+    #2.1;
+    rst_ref_n = 1'b0;
+    wait_cycles(250);
+    ref_running = 1'b0;
+    wait_cycles(300);
+    ref_running = 1'b1;
+    wait_cycles(250);
+    @(negedge clk_core);
+    rst_ref_n = 1'b1;
+
+    // the first core cycle after the reset
+    @(negedge clk_core);
+    void'(push_planned(1, read_at(page('h100) + 900, 12), plan));
+    source_q[1].push_front(source_q[1].pop_back());
+    u_cfg.post(read_packet(0, TOP_TIMEOUT_TICKS, 64'(ticks)));
+
+    waited = 0;
+    while (sb.timeouts_total < 3) begin
+      @(posedge clk_core);
+      if (++waited > 10 * ticks + 4000)
+        fail($sformatf("only %0d of 3 timeouts reported", sb.timeouts_total));
+    end
+    drain();
+    check_stats();
+  endtask
+
+  // RESERVATION
+  task automatic run_reservation();
+    fabric_plan_t plan;
+    int unsigned wide[$];
+    int unsigned narrow[$];
+    int unsigned behind;
+    longint writes_before;
+    watchdog = 40000;
+    standard_windows();
+    all_fabrics(fabric_default());
+
+    // port 0: three 4 KB reads of sixteen pieces with piece 0 held; the third finds the buffer reserved
+    plan = plan_default();
+    plan.hold_pieces = 1;
+    for (int i = 0; i < 3; i++)
+      wide.push_back(push_planned(0, read_at(page('h300 + i), 1024), plan));
+    behind = push(0, read_at(page('h100), 16));
+
+    // port 1: more split reads than parents, piece 0 held
+    for (int i = 0; i < PARENTS + 6; i++)
+      narrow.push_back(push_planned(1, read_at(page('h200) + 128 * i + 48, 32), plan));
+
+    wait_cycles(600);
+    if (find(wide[0]).issued != 16 || find(wide[1]).issued != 16)
+      fail($sformatf("slice 0 issued %0d and %0d of 16 pieces of the first two reads with buffer space for both",
+                     find(wide[0]).issued, find(wide[1]).issued));
+    if (find(wide[2]).issued >= 4)
+      fail("slice 0 issued a piece of the third read with the merge buffer fully reserved");
+    if (issued(behind) != 0)
+      fail("a read behind a read waiting for buffer space left first");
+    if (sb.parents[1] != PARENTS)
+      fail($sformatf("slice 1 holds %0d split reads, expected all %0d parents in use", sb.parents[1], PARENTS));
+
+    // writes still pass the waiting reads
+    regions.delete();
+    add_region(page('h100), page('h100), 1, 1, 0, 1, 64, 0, 1);
+    port_knobs[0].generate_on = 1'b1;
+    port_knobs[0].read_permille = 0;
+    port_knobs[1].generate_on = 1'b1;
+    port_knobs[1].read_permille = 0;
+    writes_before = port_writes[0];
+    wait_cycles(300);
+    if (port_writes[0] - writes_before < 295)
+      fail($sformatf("port 0 took %0d writes in 300 cycles while a read waited for buffer space",
+                     port_writes[0] - writes_before));
+    port_knobs[0].generate_on = 1'b0;
+    port_knobs[1].generate_on = 1'b0;
+
+    foreach (wide[i]) begin
+      unpark(0, wide[i]);
+      wait_cycles(40);
+    end
+    foreach (narrow[i])
+      unpark(1, narrow[i]);
+    drain();
+
+    // heavy split traffic answered in any order
+    regions.delete();
+    add_region(page('h300), page('h100), 2, 1, 0, 256, 1024, 1, 0);
+    add_region(page('h200), page('h100), 1, 64, 48, 32, 32, 1, 0);
+    add_region(page('h100), page('h100), 1, 1, 0, 1, 64, 0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      fabric_knobs[p].latency_min = 2;
+      fabric_knobs[p].latency_max = 150;
+    end
+    generate_all(1'b1, 900);
+    wait_cycles(2500);
+    drain();
+    $display("peak reserved beats per slice %0d %0d %0d %0d, peak parents %0d %0d %0d %0d", sb.reserved_peak[0],
+             sb.reserved_peak[1], sb.reserved_peak[2], sb.reserved_peak[3], sb.parents_peak[0], sb.parents_peak[1],
+             sb.parents_peak[2], sb.parents_peak[3]);
+    check_stats();
+  endtask
+
+  // CONFIGURATION
+  task automatic run_config();
+    window_t written[WINDOWS];
+    int top_unknown[$];
+    int slice_unknown[$];
+    int bad_index[$];
+    int unknown[$];
+    watchdog = 60000;
+
+    // reset values
+    u_cfg.expect_reg(0, TOP_TIMEOUT_TICKS, 64'(TIMEOUT_TICKS_RESET));
+    u_cfg.expect_reg(2, TOP_TIMEOUT_COUNT, 64'h0);
+    for (int s = 0; s < PORTS; s++) begin
+      for (int a = 'h40; a <= 'h43; a++)
+        u_cfg.expect_reg(s, a, 64'h0);
+      for (int w = 0; w < WINDOWS; w++)
+        for (int k = 0; k < 3; k++)
+          u_cfg.expect_reg(s, int'(SLICE_WINDOW_READ) + 4 * w + k, 64'h0);
+    end
+
+    // top registers
+    u_cfg.write_reg(TOP_TIMEOUT_TICKS, 64'hFFFF_FFFF_FF12_3456);
+    u_cfg.expect_reg(1, TOP_TIMEOUT_TICKS, 64'h12_3456);
+    u_cfg.write_reg(TOP_TIMEOUT_COUNT, 64'h55);
+    u_cfg.expect_reg(0, TOP_TIMEOUT_COUNT, 64'h0);
+    u_cfg.write_reg(SLICE_STAT_UNMATCHED, 64'h77);
+    u_cfg.write_reg('h80, 64'hFFFF_F000);
+    set_timeout(int'(TIMEOUT_TICKS_RESET));
+
+    // unknown addresses read as zero
+    top_unknown = '{'h02, 'h17, 'h3F};
+    slice_unknown = '{'h44, 'h7F, 'h83, 'hBF, 'hC0, 'hFF};
+    foreach (top_unknown[i])
+      u_cfg.expect_reg(0, top_unknown[i], 64'h0);
+    for (int s = 0; s < PORTS; s++)
+      foreach (slice_unknown[i])
+        u_cfg.expect_reg(s, slice_unknown[i], 64'h0);
+
+    // every window written and read back from every slice
+    for (int w = 0; w < WINDOWS; w++) begin
+      written[w] = make_window(52'(rand_next(state)), 52'(rand_next(state)), 1'(rand_next(state)),
+                               rand_below(state, 4), rand_below(state, 5), 24'(rand_next(state)));
+      u_cfg.write_window(w, written[w]);
+    end
+    bad_index = '{WINDOWS, 31, 200, 255};
+    foreach (bad_index[i])
+      u_cfg.write_window(bad_index[i], make_window(1, 2, 1, 0, 0, '1));
+    for (int s = 0; s < PORTS; s++)
+      for (int w = 0; w < WINDOWS; w++) begin
+        u_cfg.expect_reg(s, int'(SLICE_WINDOW_READ) + 4 * w, {written[w].base, 12'h0});
+        u_cfg.expect_reg(s, int'(SLICE_WINDOW_READ) + 4 * w + 1, {written[w].limit, 12'h0});
+        u_cfg.expect_reg(s, int'(SLICE_WINDOW_READ) + 4 * w + 2, 64'(written[w].target));
+      end
+
+    // unknown operations, then ordinary packets still parse
+    unknown = '{0, 4, 7, 8, 9, 'hA, 'hC, 'hF};
+    foreach (unknown[i])
+      u_cfg.unknown_op(4'(unknown[i]), 3);
+    u_cfg.expect_reg(3, TOP_TIMEOUT_TICKS, 64'(TIMEOUT_TICKS_RESET));
+
+    // packets back to back with cfg_out stalling
+    u_cfg.ready_permille = 400;
+    for (int n = 0; n < 40; n++) begin
+      case (rand_below(state, 4))
+        0: u_cfg.post(read_packet(rand_below(state, 4), TOP_TIMEOUT_TICKS, 64'(TIMEOUT_TICKS_RESET)));
+        1: u_cfg.post(read_packet(rand_below(state, 4), int'(SLICE_WINDOW_READ) + 4 * 3 + 1,
+                                  {written[3].limit, 12'h0}));
+        2: u_cfg.post(u_cfg.packet(cfg_header(4'h6, 0, n), CFG_ACK_ERROR, 1'b0, 1'b0));
+        default: u_cfg.post(u_cfg.window_packet(WINDOWS + n, written[0]));
+      endcase
+    end
+    wait_cfg_idle();
+    u_cfg.ready_permille = 1000;
+
+    // unmatched requests with the standard map: nothing of them reaches the fabric
+    for (int w = 0; w < WINDOWS; w++)
+      set_window(w, 0, 0, 0, 0, '0, 1'b0);
+    standard_windows();
+    all_fabrics(fabric_default());
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push(p, read_at(page('h050) + 8 * p, 4 + p)));
+      void'(push(p, write_at(page('h050) + 8 * p, 2)));
+      void'(push(p, read_at(page('h0EF) + 1020, 8)));
+      void'(push(p, read_at(page('h1FF) + 1000, 30)));
+      void'(push(p, write_at(page('h602) + 17, 300)));
+      void'(push(p, read_at(page('h600) + 1000, 48)));
+      void'(push(p, read_at(page('h100) + 64 * p, 16)));
+      void'(push(p, read_at(page('h100) + 1023, 1)));
+    end
+    drain();
+    check_stats();
+  endtask
+
+  // COMPLETION ERRORS
+  // Error status in chosen places first, then random traffic in which the fabric returns an
+  // error on some pieces, reorders, withholds credits and the port stalls.
+  task automatic run_completion_error();
+    fabric_knobs_t knobs;
+    fabric_plan_t plan;
+    int unsigned held[$];
+    int unsigned id;
+    logic [63:0] value;
+    watchdog = 60000;
+    standard_windows();
+    all_fabrics(fabric_default());
+
+    // port 0: unsplit reads with an error on the first beat, inside an aligned read and inside a rotated one
+    plan = plan_default();
+    plan.error_piece = 0;
+    plan.error_beat = 0;
+    plan.error_status = STATUS_UR;
+    void'(push_planned(0, read_at(page('h100) + 64, 16), plan));
+    plan.error_beat = 2;
+    plan.error_status = STATUS_CA;
+    void'(push_planned(0, read_at(page('h100) + 1024, 64), plan));
+    plan.error_beat = 1;
+    plan.error_status = STATUS_UR;
+    void'(push_planned(0, read_at(page('h100) + 2048 + 9, 40), plan));
+
+    // port 1: a later piece fails before piece 0 returns, so the CA owes every byte
+    plan = plan_default();
+    plan.hold = 1'b1;
+    plan.error_piece = 1;
+    plan.error_beat = 0;
+    id = push_planned(1, read_at(page('h300 + 16) + 512 + 9, 250), plan);
+    wait_issued(id, 2);
+    script_beats(1, id, '{1});
+    wait_cycles(60);
+    if (!finished(id) || find(id).model.delivered != 0)
+      fail($sformatf("request %0d: piece 1 failed before piece 0 returned, CA for all %0d bytes expected by now",
+                     id, 4 * 250));
+    unpark(1, id);
+
+    // port 2: piece 1 buffered, piece 0 closes the gap, piece 2 fails while those beats drain
+    plan = plan_default();
+    plan.hold = 1'b1;
+    plan.error_piece = 2;
+    plan.error_beat = 1;
+    id = push_planned(2, read_at(page('h300 + 32) + 128 + 3, 250), plan);
+    wait_issued(id, 4);
+    script_pieces(2, id, '{1, 0});
+    script_beats(2, id, '{2, 2});
+    wait_done(id);
+    unpark(2, id);
+
+    // port 3: piece 0 fails while later pieces wait for buffer space
+    plan = plan_default();
+    plan.hold_pieces = 1;
+    for (int i = 0; i < 2; i++)
+      held.push_back(push_planned(3, read_at(page('h300 + 48 + i), 1024), plan));
+    plan = plan_default();
+    plan.error_piece = 0;
+    plan.error_beat = 0;
+    id = push_planned(3, read_at(page('h300 + 50), 1024), plan);
+    wait_done(id);
+    if (issued(id) >= 16)
+      fail($sformatf("request %0d: every piece issued although the merge buffer was reserved", id));
+    foreach (held[i])
+      unpark(3, held[i]);
+    drain();
+
+    // random traffic with errors
+    for (int p = 0; p < PORTS; p++) begin
+      knobs = fabric_default();
+      knobs.latency_min = rand_range(state, 1, 20);
+      knobs.latency_max = knobs.latency_min + rand_range(state, 0, 120);
+      knobs.reorder = rand_below(state, 4) != 0;
+      knobs.send_permille = rand_range(state, 500, 1000);
+      knobs.posted_pool = rand_range(state, 1, 32);
+      knobs.np_pool = rand_range(state, 1, 32);
+      knobs.credit_delay = rand_range(state, 0, 12);
+      knobs.error_permille = 20;
+      fabric_knobs[p] = knobs;
+      port_knobs[p].ready_mode = READY_RANDOM;
+      port_knobs[p].ready_permille = rand_range(state, 300, 1000);
+    end
+    mixed_regions(1024);
+    generate_all(1'b1, 600);
+    u_cfg.ready_permille = 700;
+    for (int n = 0; n < 10; n++) begin
+      wait_cycles(rand_range(state, 100, 300));
+      case (rand_below(state, 4))
+        0: begin
+          int p;
+          p = rand_below(state, PORTS);
+          fabric_knobs[p].hold_np = !fabric_knobs[p].hold_np;
+        end
+        1: begin
+          int p;
+          p = rand_below(state, PORTS);
+          fabric_knobs[p].hold_posted = !fabric_knobs[p].hold_posted;
+        end
+        2: u_cfg.read_reg(rand_below(state, PORTS), 'h40 + rand_below(state, 4), value);
+        default: begin
+          int p;
+          p = rand_below(state, PORTS);
+          port_knobs[p].ready_permille = rand_range(state, 100, 1000);
+        end
+      endcase
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      fabric_knobs[p].hold_np = 1'b0;
+      fabric_knobs[p].hold_posted = 1'b0;
+    end
+    drain();
+    check_stats();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    void'($value$plusargs("trace=%d", trace_id));
+    void'($value$plusargs("trace_port=%d", trace_port));
+    state = seed_state(seed, 99);
+    sb = new(period_ns);
+    power_on();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "port_backpressure": run_port_backpressure();
+      "merge_order": run_merge_order();
+      "reservation": run_reservation();
+      "completion_error": run_completion_error();
+      "timeout": run_timeout();
+      "posted_pass": run_posted_pass();
+      "window_update": run_window_update();
+      "core_reset": run_core_reset();
+      "ref_reset": run_ref_reset();
+      "config": run_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    pass();
+  end
+
+endmodule
