@@ -7,4 +7,5 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-save_stage 5_global_place
+save_stage 5_global_place 1
+write_verilog [file join $results_dir 5_global_place.v]

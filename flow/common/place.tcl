@@ -52,3 +52,4 @@ report_checks -path_delay max -format full_clock_expanded > [file join $reports_
 report_design_area
 
 save_stage 8_place 1
+write_verilog [file join $results_dir 8_place.v]
