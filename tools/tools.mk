@@ -59,3 +59,17 @@ eqcheck-top: build/top/synth/mattoon_p2p.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck.tcl -top mattoon_p2p -netlist $< -stages $(<D)/stages -work build/top/eqcheck \
 	  -clock clk_core -clock clk_ref -reset rst_core_n=0 -reset rst_ref_n=0 -hold scan_mode=0 -blackbox mattoon_slice \
 	  -threads $(TOOL_THREADS) -wall 3600 $(TOP_RTL)
+
+# The last netlist of the placement flow that CI runs, with the scan chains stitched and scan_en low.
+.PHONY: equiv-placed-slice tools-present
+equiv-placed-slice: build/slice/layout/8_place.odb
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TCLSH) tools/eqcheck.tcl -top mattoon_slice -netlist build/slice/layout/8_place.v \
+	  -stages build/slice/synth/stages -work build/slice/eqcheck_placed -clock clk_core -reset rst_core_n=0 -hold scan_mode=0 \
+	  -scan_out scan_out \
+	  -threads $(TOOL_THREADS) -wall 3600 $(SLICE_RTL)
+
+# TOOLS ON THIS MACHINE
+tools-present:
+	@for command in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
