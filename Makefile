@@ -37,7 +37,7 @@ function-slice:
 	signoff run signoff/slice.toml --only lock,design,bench,mutants
 
 function-top:
-	signoff run signoff/top.toml --only lock,design,bench
+	signoff run signoff/top.toml --only lock,design,bench,mutants
 
 early-slice: $(SLICE_LAYOUT)/8_place.odb
 	signoff run signoff/slice.toml --early $(SLICE_LAYOUT)/8_place.def
