@@ -119,3 +119,8 @@ Tests are runs of the top-level testbench (``+test=NAME``), model runs are those
      - serious
      - The request length is kept per parent in flops beside the new-parent flag, written at allocation.
      - model runs ``message`` (passes) and ``length_in_tag_entry`` (fails as expected); test ``completion_error``: not yet written, so not yet covered
+   * - 22
+     - The completion path was built with the release engine as a second source of the next expected offset, in place of row 2's single writer. Stage 4 hands a drain to the release engine, which reads buffered beats found by lookup one after another while stage 4 sends the parent's later beats into the buffer. A lookup that misses ends the drain with a resume point, kept per parent in flops, that overrides the macro word at stage 4. The plan's pipeline model does not cover this. A model of the RTL's scheme at two parents and four slots, with port stalls, found no failing case. Every beat leaves, in address order, with the right next expected offset, and no beat in stage 5 or moving into stage 4 is left behind when a drain ends.
+     - no fault found
+     - No RTL change. Each of six rules that the scheme rests on was turned off in the model and failed as expected: the walk's wait for a beat in stage 5 and for one moving into stage 4, a drain start on a stage 5 write, the resume point taking priority, forwarding of the update written at the last edge, and the stage 4 hold for drained beats. Turning off the arbiter's rule that a drained beat waits behind stage 5 of its parent changed no reachable state in any run that tried it, so the rule is harmless and can stay as a guard. The plan still describes row 2's scheme, with stage 4 as the only writer and drain pointers, and must be brought in line with the RTL.
+     - model runs ``resume``, ``resume_unsplit``, ``resume_reuse``, ``resume_interleave``, ``resume_granule`` and ``resume_drain_full`` (pass) and ``walk_ignores_moving``, ``walk_ignores_stage5``, ``probe_ignores_stage5``, ``resume_point_ignored``, ``resume_written_not_forwarded`` and ``bypass_past_drained_beats`` (fail as expected); test ``merge_order`` with the beat orders of those six runs (Protocol models, Counterexamples): not yet written, so not yet covered

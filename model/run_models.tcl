@@ -34,6 +34,41 @@ set runs {
     {beat out of address order at the port}
   forward_any_parent parent_pipeline {MATCH_PARENT false}
     {next expected offset differs from the beats seen}
+
+  resume            resume_pipeline {}                {}
+  resume_unsplit    resume_pipeline {UNSPLIT 1}       {}
+  resume_reuse      resume_pipeline {REQUESTS 2}      {}
+  resume_interleave resume_pipeline {INTERLEAVE true} {}
+  resume_granule resume_pipeline
+    {P0_PIECE1_BEATS 4 P0_PIECE2_BEATS 2 P1_PIECE1_BEATS 1 MAX_BEATS 7 BANK_SLOTS 3}
+    {}
+  resume_drain_full resume_pipeline {PARENTS 3 DRAINS 1 PORT_STALLS false} {}
+  drain_ignores_stage5_parent resume_pipeline {SAME_PARENT_WAITS false} {}
+
+  walk_ignores_moving resume_pipeline
+    {P0_PIECE1_BEATS 4 P0_PIECE2_BEATS 2 P1_PIECE1_BEATS 1 MAX_BEATS 7 BANK_SLOTS 3
+     PORT_STALLS false BUSY_MOVING false}
+    {buffered beat left behind its drain}
+  walk_ignores_stage5 resume_pipeline
+    {P0_PIECE1_BEATS 4 P0_PIECE2_BEATS 2 P1_PIECE1_BEATS 1 MAX_BEATS 7 BANK_SLOTS 3
+     PORT_STALLS false BUSY_STAGE5 false}
+    {buffered beat left behind its drain}
+  probe_ignores_stage5 resume_pipeline
+    {P0_PIECE1_BEATS 4 P0_PIECE2_BEATS 2 P1_PIECE1_BEATS 1 MAX_BEATS 7 BANK_SLOTS 3
+     PORT_STALLS false PROBE_STAGE5 false}
+    {buffered beat left behind its drain}
+  resume_point_ignored resume_pipeline
+    {P0_PIECE1_BEATS 4 P0_PIECE2_BEATS 2 P1_PIECE1_BEATS 1 MAX_BEATS 7 BANK_SLOTS 3
+     PORT_STALLS false RESUME_PATH false}
+    {next expected offset differs from the beats seen}
+  resume_written_not_forwarded resume_pipeline
+    {P0_PIECE1_BEATS 4 P0_PIECE2_BEATS 2 P1_PIECE1_BEATS 1 MAX_BEATS 7 BANK_SLOTS 3
+     PORT_STALLS false FORWARD_LAST false}
+    {parent state taken from a read that met a write}
+  bypass_past_drained_beats resume_pipeline
+    {P0_PIECE1_BEATS 4 P0_PIECE2_BEATS 2 P1_PIECE1_BEATS 1 MAX_BEATS 7 BANK_SLOTS 3
+     PORT_STALLS false HOLD_ORDER false}
+    {beat out of address order at the port}
 }
 
 if {[auto_execok rumur] eq ""} {
