@@ -42,7 +42,7 @@ set work [exec realpath $work]
 
 # REFERENCE
 set reference [list $gatesyn ref --top $top --ignore-assertions -o $work/in/reference.v --findings $work/in/reference.found]
-foreach library [concat $cell_libraries $macro_libraries] {
+foreach library [concat $layout_libraries $macro_libraries] {
   lappend reference --lib $library
 }
 foreach module $blackboxes {
@@ -96,7 +96,7 @@ puts $job "  - \['in/reference.v', 'in/reference.v.boxes'\]"
 puts $job "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
 puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
-puts $job "liberty_files: [quoted [concat $cell_libraries $macro_libraries]]"
+puts $job "liberty_files: [quoted [concat $layout_libraries $macro_libraries]]"
 puts $job "mode: replace"
 puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"

@@ -10,6 +10,11 @@ foreach vt {LVT SLVT RVT} {
     }
   }
 }
+# Layout repair also takes RVT cells, so the equivalence check of a placed netlist reads every RVT group.
+set layout_libraries $cell_libraries
+foreach group {SEQ SIMPLE AO OA} {
+  lappend layout_libraries [glob $nldm/asap7sc7p5t_${group}_RVT_SS_*.lib*]
+}
 set macro_libraries {}
 foreach macro {fakeram7_64x256 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64} {
   lappend macro_libraries $nldm/$macro.lib
