@@ -12,7 +12,7 @@ Conventions
 - A valid/ready transfer happens on an edge where both are high. A port never drops valid before the transfer, and the header does not change while valid waits.
 - Credit ports carry one-cycle pulses. A pulse grants one header or one beat.
 - Addresses and lengths count in dwords. Address bits 1:0 are never carried. Byte counts count whole dwords (4 bytes each), and the port's transaction layer applies the first and last byte enables of the original request, which it keeps for its own completion checks.
-- A "cycle" of latency is one ``clk_core`` period. Latency is counted between the edge that transfers an item in and the edge that first presents the result.
+- A "cycle" of latency is one ``clk_core`` period. Latency is counted between the edge that transfers an item in and the edge that first presents the result. That edge loads the output register, so it is the edge before the first one at which the result can be sampled.
 
 Top ports
 ---------
@@ -114,7 +114,7 @@ Request headers
 
 A read is a non-posted memory read (``write`` = 0). A write is a posted memory write (``write`` = 1), and only its header passes through this block. ``length`` is 1 to 1024 dwords. ``prefix``, ``requester``, ``tc``, ``attr``, ``poisoned``, ``steering_tag``, ``ph``, ``th`` and ``at`` are copied to every piece.
 
-The port presents a read only while ``req{p}_np_ready`` is high. A write may be presented whenever ``req{p}_valid`` is allowed. ``req{p}_ready`` can be high while ``req{p}_np_ready`` is low.
+The port presents a read only while ``req{p}_np_ready`` is high. A write may be presented whenever ``req{p}_valid`` is allowed. ``req{p}_ready`` can be high while ``req{p}_np_ready`` is low. The slice checks neither this rule nor the length, so a read presented while ``req{p}_np_ready`` is low, or a length outside 1 to 1024, has an undefined outcome.
 
 Windows and steering
 --------------------
@@ -140,7 +140,7 @@ Request ordering
 - Writes leave in the order they were accepted.
 - Reads leave in the order they were accepted.
 - A read never leaves ahead of a write accepted before it.
-- A write may leave ahead of reads accepted before it that are waiting for a tag, a parent, buffer space or a non-posted credit. It is never held behind such a read.
+- A write may leave ahead of reads accepted before it that are waiting for a tag, a parent, buffer space or a non-posted credit. It is never held behind such a read. An unmatched read is the exception (Known weaknesses).
 
 A read that cannot issue a piece waits in the non-posted queue (8 entries) at the steering stage. ``req{p}_np_ready`` falls when the queue, together with the reads already in stages 1 to 3, could fill it. A read in the queue keeps the window settings it captured at the match.
 
@@ -149,34 +149,34 @@ Fabric credits
 
 When ``fab_link{p}_ready`` rises, every credit count on both sides starts at zero.
 
-- The fabric then grants header credits by pulses on ``fab_req{p}_credit`` (writes) and ``fab_req{p}_np_credit`` (reads). The slice presents a steered header only with a credit of its class, and spends it. A read piece takes its credit before it leaves the steering stage.
+- The fabric then grants header credits by pulses on ``fab_req{p}_credit`` (writes) and ``fab_req{p}_np_credit`` (reads). The slice presents a steered header only with a credit of its class, and spends it. A piece takes its credit before it leaves the steering stage, a write as well as a read. The slice counts the credits it holds in 8 bits for each class, so the fabric must never grant more than 255 that the slice has not yet spent.
 - The slice grants one completion credit per free entry of its six-beat receive queue, by pulses on ``fab_cpl{p}_credit``. It returns a credit only when a beat leaves the queue. The fabric sends a beat only with a credit in hand.
 
-``fab_link{p}_ready`` is low from the assertion of ``rst_core_n`` until the credit counters hold their initial values. While it is low the fabric sends no beat and no credit. The fabric must also drop every completion that belongs to a request issued before ``fab_link{p}_ready`` fell, because a tag can be given out again after the reset.
+``fab_link{p}_ready`` is low from the assertion of ``rst_core_n`` until the credit counters hold their initial values. While it is low the fabric sends no beat and no credit. ``fab_req{p}_valid`` can still be high at the first edge after the assertion, and a steered header presented at an edge where ``fab_link{p}_ready`` is low is not a transfer. The fabric must also drop every completion that belongs to a request issued before ``fab_link{p}_ready`` fell, because a tag can be given out again after the reset.
 
 Fabric completions
 ------------------
 
-Every beat carries a full ``fab_cpl_hdr_t``. ``tag`` is the piece's fabric tag (bits 9:8 are the slice), ``offset`` is the dword offset of the beat's first dword inside the piece and a multiple of 16, and ``count`` is the number of dwords in the beat. Payload is packed from dword lane 0. The beats of one piece arrive back to back and in offset order: no beat of another tag reaches the slice between the first and the last beat of a piece. The slice carries the overflow of a rotated beat into the next one, so this rule is what keeps one piece's dwords together. The piece ends with the beat that reaches the piece's length. ``completer``, ``tc``, ``attr`` and ``reserved`` are not used.
+Every beat carries a full ``fab_cpl_hdr_t``. ``tag`` is the piece's fabric tag (bits 9:8 are the slice), ``offset`` is the dword offset of the beat's first dword inside the piece and a multiple of 16, and ``count`` is the number of dwords in the beat. The offset of an error beat is that of the first dword not returned. Payload is packed from dword lane 0. The beats of one piece arrive back to back and in offset order: no beat of another tag reaches the slice between the first and the last beat of a piece. The slice carries the overflow of a rotated beat into the next one, so this rule is what keeps one piece's dwords together. The piece ends with the beat that reaches the piece's length. ``completer``, ``tc``, ``attr`` and ``reserved`` are not used.
 
-A beat with a status other than SC has no payload and ends its tag. A beat whose tag is free, retired, or of another slice is dropped and counted in ``STAT_LATE``. An error beat is counted in ``STAT_ERROR``.
+A beat with a status other than SC has no payload and ends its tag. A beat whose tag is free, retired, or of another slice is dropped and counted in ``STAT_LATE`` only, whatever its status. An error beat of a live tag is counted in ``STAT_ERROR``.
 
 Port completions
 ----------------
 
-Completion beats to the port carry data in address-aligned lanes. Lane ``i`` holds the dword whose address bits 5:2 equal ``i``, and ``cpl_dw_en`` marks the lanes in use. The header gives the request's requester and tag, its TC and attributes, status SC, the bytes still owed for the request counting this beat, and ``lower_addr`` as address bits 6:0 of the beat's first enabled dword. ``cpl_sop`` marks the first beat of the request and ``cpl_eop`` the last. ``poisoned`` copies the fabric beat. ``reserved`` is zero.
+Completion beats to the port carry data in address-aligned lanes. Lane ``i`` holds the dword whose address bits 5:2 equal ``i``, and ``cpl_dw_en`` marks the lanes in use. The header gives the request's requester and tag, its TC and attributes, status SC, the bytes still owed for the request counting this beat, and ``lower_addr`` as address bits 6:0 of the beat's first enabled dword. A beat with no enabled lane (a CA, an unsplit error beat or a UR completion) carries in ``lower_addr`` the address bits of the first dword still owed. ``cpl_sop`` marks the first beat of the request and ``cpl_eop`` the last. ``poisoned`` is set when a fabric beat whose dwords the port beat carries was poisoned, so a port beat built from two fabric beats is poisoned if either was. An unsplit error beat copies its own bit, and CA and UR completions carry zero. ``reserved`` is zero.
 
 A request of N dwords starting at lane L gives ceil((L + N)/16) beats. Beats of one request reach the port in address order. Beats of different requests can interleave.
 
-Unsplit reads pass through in the order the fabric returns them. An error beat of an unsplit read is passed on with its status, no enabled lane, the bytes still owed and ``cpl_eop`` set.
+Unsplit reads pass through in the order the fabric returns them. An error beat of an unsplit read is passed on with its status, no enabled lane, the bytes still owed and ``cpl_eop`` set. The bytes still owed count from the first dword not yet presented at the port, which the slice works out from the error beat's offset and the request's first lane.
 
 Split reads:
 
 - A beat at the parent's next expected offset is released at once, and the offset moves past it and past any buffered beats that it joins.
 - Any other beat is written into the merge buffer and released when the gap before it closes.
-- When a parent fails (an error beat or a timeout notice for one of its tags), the port gets the beats already due, then one beat of status CA with no enabled lane, ``cpl_eop`` set and the bytes still owed. Later beats of the parent's tags are dropped, its buffered beats are discarded, and its remaining pieces are not issued. The parent, and the reservation of beats that never came, are freed only when all its pieces are issued or cancelled, every tag is released or retired and its last beat or CA has left.
+- When a parent fails (an error beat or a timeout notice for one of its tags), the port gets the beats already due, then one beat of status CA with no enabled lane, ``cpl_eop`` set and the bytes still owed. Later beats of the parent's tags are dropped, its buffered beats are discarded, and its remaining pieces are not issued. A piece can still be issued in the few cycles between the failing beat or notice reaching the slice and the failure taking effect, and its completions are dropped. The parent, and the reservation of beats that never came, are freed only when all its pieces are issued or cancelled, every tag is released or retired and its last beat or CA has left.
 
-The completion arbiter gives strict priority to unsplit completions over released split completions.
+The completion arbiter alternates between unsplit beats and UR completions of unmatched reads, and gives both strict priority over split completions.
 
 Throughput and latency
 ----------------------
@@ -241,9 +241,29 @@ Configuration words travel on ``cfg_in`` and ``cfg_out``. The first word of a pa
      - none
      - one word, code F
 
-A window write with an index of ``WINDOWS`` or more is answered with code F and changes nothing. Timeout events come out as one word of code C with the fabric tag in bits 9:0. Words on ``cfg_out`` from one packet are never split by another word.
+A window write with an index of ``WINDOWS`` or more still takes its three words, is answered with code F and changes nothing. A register write to any address other than ``TIMEOUT_TICKS`` changes nothing and is still answered with code 9. Register writes never reach the slices. ``cfg_in_ready`` is registered and falls for at least a cycle after every transfer, so ``cfg_in`` takes at most one word every other cycle.
 
-Window words: base and limit carry address bits 63:12 in their own bits 63:12. The target word holds ``enable`` in bit 0, ``ways`` in bits 2:1, ``granule`` in bits 5:3 and the eight ports in bits 29:6 (way n in bits 3n+8:3n+6).
+Timeout events come out as one word of code C. Answer and event words carry the code in bits 63:60 and only these fields, all other bits being zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - fields
+   * - 9
+     - register address in 7:0
+   * - A
+     - window index in 7:0
+   * - B
+     - slice in 55:54 and register address in 7:0, as in the header, with the data word after it
+   * - C
+     - fabric tag in 9:0
+   * - F
+     - none
+
+Words on ``cfg_out`` from one packet are never split by another word. An event that waits when the last word of an answer leaves goes out before the next answer.
+
+Window words: base and limit carry address bits 63:12 in their own bits 63:12. The target word holds ``enable`` in bit 0, ``ways`` in bits 2:1, ``granule`` in bits 5:3 and the eight ports in bits 29:6 (way n in bits 3n+8:3n+6). Granule codes 0 to 4 select 256 B to 4 KB, and codes 5 to 7 are taken as 4 KB.
 
 Registers:
 
@@ -259,7 +279,7 @@ Registers:
      - read, write
      - 5,000,000
    * - top 0x01
-     - ``TIMEOUT_COUNT``, timeouts reported
+     - ``TIMEOUT_COUNT``, timeout event words loaded onto ``cfg_out``
      - read
      - 0
    * - slice 0x40
@@ -285,21 +305,21 @@ Registers:
 
 Counters are 32 bits and hold at all ones. Slice registers are read at addresses 0x40 and up, the top's below 0x40. An unknown address reads as zero. Windows are written only through window writes.
 
-A window is applied whole in one cycle in each slice. Before it is applied the slice holds new headers in stage 1 until stages 2 and 3 are empty, so every request is matched and steered entirely by the old or entirely by the new window. The four slices apply the same write on different cycles, and the acknowledgement leaves only after the last of them.
+A window is applied whole in one cycle in each slice. Before it is applied the slice holds new headers in stage 1 until stages 2 and 3 are empty, so every request is matched and steered entirely by the old or entirely by the new window. A write held in stage 3 for a posted credit therefore delays the window and its acknowledgement. The four slices apply the same write on different cycles, and the acknowledgement leaves only after the last of them.
 
 Timeouts
 --------
 
-The tracker holds 1,024 tags, 256 for each slice, and learns of every read tag that is allocated and released. A tag that is still allocated ``TIMEOUT_TICKS`` ticks after its allocation times out between T and T plus two sweeps of 512 cycles and one tick. The slice then treats the tag as retired. A split parent fails. An unsplit read gets nothing from this block, because the requester's own completion timeout covers it. A retired tag is not reused until the tracker frees it one timeout period later. Every message between tracker and slice carries a one-bit generation of the tag, and a notice of the wrong generation is ignored.
+The tracker holds 1,024 tags, 256 for each slice, and learns of every read tag that is allocated and released. A tag that is still allocated ``TIMEOUT_TICKS`` ticks after its allocation times out between T and T plus two sweeps of 512 cycles and one tick. The slice then treats the tag as retired. A split parent fails. An unsplit read gets nothing from this block, because the requester's own completion timeout covers it. A retired tag is not reused until the tracker frees it one timeout period later. A notice carries a one-bit generation of the tag, and a notice of the wrong generation is ignored.
 
-Time advances on each edge of ``clk_ref``. Setting ``TIMEOUT_TICKS`` affects tags allocated afterwards and tags not yet stamped.
+Time advances on each edge of ``clk_ref``. A tag's deadline takes the ``TIMEOUT_TICKS`` of the sweep visit that stamps it, and a retired tag's wait for its free takes the value at its notice. Setting ``TIMEOUT_TICKS`` therefore affects tags allocated afterwards and tags not yet stamped.
 
 Resets
 ------
 
-``rst_core_n`` resets every slice and the top's core logic. From its assertion ``req{p}_ready``, ``req{p}_np_ready``, ``cfg_in_ready``, ``cpl{p}_valid`` and ``fab_link{p}_ready`` are low. Windows return to disabled and ``TIMEOUT_TICKS`` to its reset value. Every tag, parent and buffer slot is free afterwards. The fabric drops completions in flight, as stated under fabric credits.
+``rst_core_n`` resets every slice and the top's core logic. From its assertion ``req{p}_ready``, ``req{p}_np_ready``, ``cfg_in_ready``, ``cpl{p}_valid`` and ``fab_link{p}_ready`` are low. After its release ``req{p}_np_ready`` rises together with ``req{p}_ready``, and ``cfg_in_ready`` rises at the fourth ``clk_core`` edge. Windows return to disabled and ``TIMEOUT_TICKS`` to its reset value. Every tag, parent and buffer slot is free afterwards. The fabric drops completions in flight, as stated under fabric credits.
 
-``rst_ref_n`` alone stops time. No tag times out early, and time continues from its last value once ``clk_ref`` runs again. Core traffic carries on unchanged.
+``rst_ref_n`` alone stops time. Its assertion can advance time by one tick. No tag times out early, and time continues from its last value once ``clk_ref`` runs again. Core traffic carries on unchanged.
 
 A header presented in the first cycle in which ``req{p}_ready`` is high after a reset is accepted and steered normally.
 
@@ -316,12 +336,19 @@ Outcomes where requests meet
    * - back-to-back beats of one parent
      - one beat a cycle is accepted, and each is judged against the state left by the one before
    * - a beat against a timeout notice for its tag
-     - whichever reaches the tag lookup first decides: a beat after the notice is dropped; a notice after the tag ended is ignored
+     - whichever reaches the tag lookup first decides: a beat after the notice is dropped; a notice after the tag ended is ignored. In one cycle the notice counts first
    * - release against allocation of one tag
      - a tag freed in a cycle can be allocated from the next one; the tracker sees the release first
    * - buffer write against read of one bank
-     - never in one cycle: the write takes the other bank, and the read yields when that bank is full and its own bank has a free slot
+     - never in one cycle: the write takes the other bank, and the read yields for a cycle when that bank is full
    * - posted against non-posted
      - as under request ordering
    * - unsplit against released split beats at the arbiter
      - the unsplit beat wins; the order among requests is free
+
+Known weaknesses
+----------------
+
+- An unmatched read waits at stage 3 while two earlier UR completions still wait to be sent, for instance while ``cpl{p}_ready`` is low. Every header behind it waits too, posted writes included.
+- A timeout event can be lost. The tracker sends a notice at once, but when it already holds two events for the slice it keeps the event owed and reports it at a later sweep visit. If the slice ends the tag with its last beat before the notice arrives, the release clears the tag in the tracker and the owed event is never reported, nor counted in ``TIMEOUT_COUNT``.
+- The configuration unit waits without a time limit for every slice to apply a window write and for the slice named to answer a register read. A slice that never answers stops ``cfg_in`` for good, although timeout events still leave on ``cfg_out``.

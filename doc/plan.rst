@@ -18,7 +18,7 @@ Names
    * - clocks
      - ``clk_core`` 1.0 GHz at both levels; ``clk_ref`` 100 MHz at the top only, asynchronous to ``clk_core``
    * - resets
-     - ``rst_core_n``, ``rst_ref_n``, active low, asserted asynchronously, released through a synchronizer in their own domain; each slice has its own synchronizer
+     - ``rst_core_n``, ``rst_ref_n``, active low, asserted asynchronously, released through a synchronizer in their own domain (see Resets for the slices)
    * - modes
      - ``func``; ``shift`` (``scan_en`` and ``scan_mode`` high, both clocks at 10 ns)
 
@@ -49,7 +49,7 @@ A header moves one stage a cycle. The register of each stage is loaded at the ed
    * - 4
      - ``steer``
      - 3
-     - target port, piece boundaries, tag, parent and reservation, non-posted credit; non-posted queue
+     - target port, piece boundaries, tag, parent and reservation, header credit; non-posted queue
    * - 5
      - ``hdr_build``
      - 4
@@ -61,9 +61,11 @@ A header moves one stage a cycle. The register of each stage is loaded at the ed
 
 An uncontended header is presented 5 cycles after it is transferred in, one cycle inside the 6-cycle target.
 
-A read that cannot issue a piece (no tag, parent, reservation or non-posted credit) waits in the eight-entry non-posted queue at stage 4, and posted headers pass it. ``req_np_ready`` is registered and falls while the queue, with the reads already in stages 1 to 3, could fill it, so no read accepted before the port sees it low is ever refused. Posted and non-posted headers take separate fabric credits (``fab_req_credit``, ``fab_req_np_credit``), and a read leaves stage 4 only with a non-posted credit in hand.
+A read that cannot issue a piece (no tag, parent, reservation or non-posted credit) waits in the eight-entry non-posted queue at stage 4, and posted headers pass it. ``req_np_ready`` is registered and falls while the queue, with the reads already in stages 1 to 3, could fill it, so no read accepted before the port sees it low is ever refused. Posted and non-posted headers take separate fabric credits (``fab_req_credit``, ``fab_req_np_credit``). ``steer`` takes the credit of a piece's class before the piece leaves stage 4, for writes as for reads, so stages 5 and 6 never stall and have no ready.
 
-Before a window is applied, ``req_in`` holds new headers until stages 2 and 3 are empty. The window is then applied whole in one cycle, and every request is matched and steered entirely by one version of it.
+An unmatched read gets its UR completion built at stage 4. One such completion can wait in ``steer`` and one more in the arbiter. A further unmatched read waits in stage 3 until one of them leaves, and every header behind it waits too, writes included.
+
+Before a window is applied, ``req_in`` holds new headers until the stage 2 and stage 3 registers are empty. A write in stage 3 that waits for a posted credit therefore delays the commit and its acknowledgement. The window is then applied whole in one cycle, and every request is matched and steered entirely by one version of it. The window words take no reset. A flag per window, cleared by reset and set by the window's first commit, disables its match and makes its reads return zero until then.
 
 Completion path
 ---------------
@@ -78,67 +80,87 @@ Completion path
    * - 1
      - ``cpl_in``
      - 0
-     - six-beat receive queue, bypassed when empty; a credit goes back when a beat leaves it
+     - six-beat receive queue, whose entry flops are the stage register, so an empty queue adds no cycle; a credit goes back when a beat leaves it
    * - 2
      - ``tag_table``
      - 1 (macro read)
-     - tag entry: requester ID, original tag, piece offset and length, parent
+     - tag entry: requester ID, original tag, lane, piece offset and length, parent; a timeout notice of a split tag takes the slot ahead of the queue
    * - 3
-     - ``tag_table``
+     - ``tag_table``, ``resource_pool``
      - 2
-     - entry registered; parent-state read address presented
+     - tag check and beat geometry; the parent-state word, flags and resume point of the next stage 4 item are read ahead
    * - 4
      - ``parent_state``, ``realign``
      - 3 (macro read)
-     - compare and update with forwarding; dword rotation by the lower address
+     - bypass, buffer, CA or drop, drain start; dword rotation by the lower address
    * - 5
-     - ``release``
+     - stage 5 register
      - 4
-     - bypass, buffer write, or buffer read of a due beat
+     - a beat for the arbiter, or a buffer write
    * - 6
      - ``cpl_arb``
-     - 5
-     - release output register; strict priority to unsplit completions
+     - none, it works in the stage 5 cycle
+     - grant among stage 5, the release engine and unmatched-read completions
    * - 7
      - ``cpl_out``
-     - 6
-     - skid register, valid/ready
+     - 5
+     - output register with a skid entry, valid/ready
 
-An in-order beat is presented 6 cycles after it is transferred in, two cycles inside the 8-cycle target. A drained beat takes one more cycle, because its buffer read is launched in stage 5 and its data reaches the release output register a cycle later.
+An in-order beat is presented 5 cycles after it is transferred in, three cycles inside the 8-cycle target (``latency`` run). The first drained beat reaches the arbiter four cycles behind the bypass beat that started its drain, and later ones follow one a cycle.
 
-The six-beat queue keeps one beat a cycle while the credit loop, from the edge that takes a beat in to the edge that takes in the beat sent for its credit, is six cycles or less. Two of them are ours (the credit register and the beat's input edge), so the fabric has four. On port back-pressure stages 2 to 7 and the release engine hold together on one advance signal, and the parent-state read data is held in a flop while they hold.
+The six-beat queue keeps one beat a cycle while the credit loop, from the edge that takes a beat in to the edge that takes in the beat sent for its credit, is six cycles or less. Two of them are ours (the credit register and the beat's input edge), so the fabric has four.
+
+``cpl_ready`` goes no further than the output and skid entries of ``cpl_out``. When the skid entry is full, stage 5 keeps a beat that waits for the arbiter, and stages 1 to 4 hold with it. A buffer write in stage 5 never waits. The release engine runs on while the pipeline holds, until its two-beat queue is full. The parent-state word and flags are read again in every cycle that stage 4 holds, so no read data has to be kept.
+
+Stage 4 also holds its item on its own:
+
+- ``hold_extra``: the last fabric beat of an unsplit read whose rotation overflows into a second port beat stays a cycle to send it.
+- ``hold_drain``: a split beat of a parent that is not draining waits while the drain queue is full.
+- ``hold_order``: a split beat of a parent that is not draining waits while drained beats of its parent are still in the release engine, and the arbiter serves those first.
+
+The arbiter alternates between unmatched-read completions and unsplit beats, and both go ahead of split beats. Among split beats, stage 5 goes first, so that drained beats fill the cycles in which stage 5 writes into the buffer. Drained beats go first only while stage 4 waits on ``hold_order``, and a drained beat also waits while stage 5 holds a beat of its parent.
 
 Merge of split reads
 --------------------
 
 A read of more than one piece takes one of 64 parents. Every piece after piece 0 by position is issued only once its beats, ceil(dwords/16), are reserved in the 128-slot merge buffer. Piece 0 is always next in order and never needs a slot.
 
-The parent-state macro (64 words of 64 bits) holds, for each parent, the next expected offset and a record of the beats held in the buffer that are not yet due. The record counts, for each 256-byte part of the request's 4 KB page, the beats of that part in the buffer (0 to 4, 48 bits in all). Counts are enough because every piece after piece 0 starts on a granule boundary and the beats of one tag arrive in offset order. The request length sits in flops beside the new-parent flag, written at allocation, and the bytes still owed are the length less the next expected offset.
+The parent-state macro (64 words of 64 bits) holds, for each parent, the next expected 64-byte block of the request and the dwords still owed, 18 bits in all. It keeps no record of buffered beats. Each slot instead carries its parent, block and poison bit in flops (the slot tags), and stage 4 and the release engine search them. The request length and a new-parent flag sit in flops, written at allocation, so a new parent starts at block 0 with the whole length owed and allocation never writes the macro.
 
-Stage 4 is the only writer of the parent-state word:
+The flags and words of the item that stage 4 takes next are read a cycle ahead into flops, with that cycle's changes applied: the new-parent and failed flags, the request length, the draining flag, the resume point, a probe of the slot tags for the item's next block, and the macro word. Stage 4 takes, in this order, the new-parent flag, the resume point, the update it made in the last cycle (``update_now``, being written), the update written at the last edge (``update_last``) and the macro word. A read and a write of one address at one edge is never relied on.
 
-- The stage 3 read is launched while up to two earlier beats have not yet written their updates. Stage 4 therefore takes, in order, the new-parent flag (offset 0, empty record), the stage-5 update of the same parent, the update written at the last edge for the same parent, and the macro word. A read and a write of one address at one edge is never relied on.
-- A beat at the next expected offset goes to the port at once when its parent has nothing due. Stage 4 moves the offset past it and past the buffered beats that now join it, and hands those to the release engine.
-- Any other beat is written into the buffer and counted in the record. While a parent has beats due, its beats at the next expected offset are also written behind them and handed over at once, so beats of one request reach the port in address order.
-- Each parent has two drain pointers in flops. Stage 4 writes the end at every hand-off and the start only when nothing is due, and the release engine advances the start with each read. Nothing is due when they are equal, so allocation leaves them alone.
+For a split item of a live parent stage 4 decides:
 
-The release output register takes either the bypass beat of stage 5 or a drained beat. The release engine launches a buffer read only in a cycle in which stage 4 holds no bypassing beat, and only for a beat whose slot was written at an earlier edge. It serves parents with beats due in turn. It finds the slot of the next due beat by matching parent and beat position against the slot tags.
+- A beat at the expected block of a parent that is not draining bypasses the buffer and goes to the arbiter, and stage 4 writes the next block and the dwords owed. When the next block is already in the buffer (probe hit) or is being written in stage 5, the bypass also hands a drain to the release engine: parent, first block due, dwords owed from it, and the request's header fields. The parent is then draining.
+- Any other beat, and every beat of a draining parent, is written into the buffer.
+- An error beat or a timeout notice fails the parent, as below.
+- Items of a failed parent are dropped.
 
-Each buffer bank is two ``fakeram7_64x256`` side by side, 64 slots of 64 bytes. The release engine reads at most one bank a cycle. A write takes a free slot in the bank not being read. If that bank is full, the read yields for a cycle and the write takes the other bank, which then has a free slot because the reservation covers every buffered beat. With no read, the write takes the bank with more free slots. A reservation unit comes back when its beat bypasses or when its slot empties.
+The release engine (``cpl_release``) keeps waiting drains in a queue of eight and walks one parent at a time. Each cycle it looks up the walk's next block in the slot tags. A found slot waits in a register until its read issues, its data enters a two-beat queue a cycle after the read, and the arbiter takes from the head of that queue. The walk then moves to the next block, and it is complete at the request's last block. Because a draining parent's beats all go into the buffer, the walk finds them as well.
 
-Failures. A timeout notice for a live tag of the right generation retires the tag, and a beat with an error status releases it. Either marks the parent failed:
+A lookup that misses ends the walk only when no beat of the parent is moving into stage 4, sits in stage 4 or sits in stage 5. Otherwise the walk waits and looks again. When it ends, the engine reports the missing block a cycle later on ``resume_valid``, ``resume_parent`` and ``resume_block``. ``parent_state`` keeps it in per-parent flops (``resumed``, ``resume_at``), and the parent's next item at stage 4 takes it ahead of the updates and the macro word, with the dwords owed worked out from the request length. A bypass or a free clears it. The draining flag clears in the cycle the resume point is set. While a resume point stands the macro word is stale, so the release engine is a second source of the next expected block.
 
-- Its beats not yet due are discarded, and its pieces not yet issued are cancelled.
-- Its due beats drain, then one CA completion follows with the bytes still owed.
-- Later beats of its tags are dropped and counted.
-- The parent and its remaining reservation are freed only when every piece is issued or cancelled, every tag is released or retired and its last beat or CA has left the release stage. An active parent is freed the same way once its last beat has left.
+This scheme replaced the one reviewed in the design review (Design review, row 2), in which stage 4 was the only writer of the next expected offset, the parent-state word carried a record of buffered beats and each parent had two drain pointers. The resume model (Protocol models, section Resume model) checks the built scheme with port stalls. Its runs ``resume``, ``resume_unsplit``, ``resume_reuse``, ``resume_interleave``, ``resume_granule`` and ``resume_drain_full`` pass, and six runs with one of its rules turned off each fail as expected. The design review records it (Design review, row 22).
 
-A retired tag is freed by the tracker one timeout period after its notice, because the fabric tag has no room for a generation. The fabric must therefore deliver or drop every completion of a tag within one timeout period of the tag's notice. The protocol models (Protocol models, sections Message model and Pipeline model) check these rules, and each counterexample they found is a testbench case.
+Each buffer bank is two ``fakeram7_64x256`` side by side, 64 slots of 64 bytes. The release engine reads at most one slot a cycle, and a slot can be found from the cycle after its write. A write takes the lowest free slot in the bank not being read. If that bank is full, the read yields for a cycle and the write takes the read's bank, which then has a free slot because the reservation covers every buffered beat. With no read, the write takes the bank with more free slots, bank 0 on a tie. A reservation unit comes back when its beat bypasses or when its slot is read or cleared.
+
+Failures. A timeout notice for a live tag of the right generation retires the tag and, for a split read, enters the pipeline as an item. An error beat of a live tag ends the tag. Either marks the parent failed when it passes stage 4:
+
+- If the parent is not draining, stage 4 sends one CA completion at once, with the bytes still owed and the lower address of the expected block. If it is draining, the walk drains the beats that are due and sends the CA when its lookup misses.
+- ``steer`` cancels the parent's pieces not yet issued from the next cycle, when the registered failed flag reaches it. A piece can still leave in the few cycles between the failing beat or notice entering the slice and that flag, and the completion path drops its completions.
+- Later beats of its live tags are dropped at stage 4 and not counted in ``STAT_LATE``, although an error beat among them still counts in ``STAT_ERROR``. Beats on a retired tag are dropped at the tag check and counted in ``STAT_LATE``.
+- Its buffered beats that were not due stay in their slots until the parent is freed.
+
+A parent is freed when every piece is issued or cancelled, no tag of it is live and its last beat or CA has left the arbiter. Parents are freed one at a time. A failed parent first has its leftover slots cleared: the clear borrows the release engine's comparators and looks up the parent's blocks 1 to 64, one a cycle, so draining pauses for about 64 cycles. Block 0 always bypasses. Each cleared slot gives back its reservation unit, and the free gives back the units of beats that never came.
+
+Steer's tag and reservation takes and its last-piece marks, and stage 4's piece ends, bypass returns and buffer occupations, reach the per-parent counts a cycle late, because they come late in the cycle. No other event of the same parent can fall in between. A bypass return and a cleared slot also reach the count of free buffer beats a cycle late, and every status counter counts a cycle after its event.
+
+A retired tag is freed by the tracker one timeout period after its notice, because the fabric tag has no room for a generation. The fabric must therefore deliver or drop every completion of a tag within one timeout period of the tag's notice. The message model (Protocol models, section Message model) checks the failure rules, and each counterexample the models found is listed there as a testbench case.
 
 Slot-holding bound
 ------------------
 
-A reserved beat holds its unit from its piece's reservation at stage 4 to its release at stage 5, which is the fabric round trip R plus 7 cycles (2 to present the header, 5 from the beat's input edge to the release stage). At one beat a cycle, a fraction f of the beats are reserved, and the 128 slots hold while f (R + 7) <= 128. The worst legal read has a one-dword piece 0 and fills the rest of its page, so f = r / (r + 1) with r reserved beats. A 4 KB-aligned read has f = r / 64.
+A reserved beat that arrives in order holds its unit from its piece's reservation at stage 4 of the request path until its return is counted, which is the fabric round trip R plus 7 cycles (2 to present the header, 5 from the beat's input edge through the stage 4 decision and the late count). A buffered beat holds it longer, until its slot is read. At one beat a cycle, a fraction f of the beats are reserved, and the 128 slots hold while f (R + 7) <= 128. The worst legal read has a one-dword piece 0 and fills the rest of its page, so f = r / (r + 1) with r reserved beats. A 4 KB-aligned read has f = r / 64.
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +195,14 @@ The round trip counts from the edge that presents the steered header to the edge
 Top units
 ---------
 
-- ``cfg_unit`` parses packets on ``cfg_in``, broadcasts window and register writes to the slices and answers on ``cfg_out``. A window write is acknowledged after the last slice has applied it.
-- ``tag_collect`` carries tag allocations and releases (at most one of each per slice per cycle) to the tracker, and notices back.
-- ``cpl_timeout`` tracks 1,024 tags, one ``fakeram7_256x32`` per slice. Allocation and release touch only flops (a valid and a stamped bit per tag). A sweep owns the macro port, stamps a tag's time on its first visit and compares on later ones. A tag times out between T and T plus two sweeps of 512 cycles and one tick. Every message between tracker and slice carries a one-bit generation of the tag.
+- ``cfg_unit`` parses packets on ``cfg_in``, broadcasts window writes to the slices, sends register reads to the slice named, and answers on ``cfg_out``. Register writes stay at the top. A window write is acknowledged after the last slice has applied it.
+- ``tag_collect`` carries tag allocations and releases (at most one of each per slice per cycle) to the tracker, and notices and frees back.
+- ``cpl_timeout`` tracks 1,024 tags, one ``fakeram7_256x32`` per slice. Allocation and release touch only flops (a live, an unstamped and a generation bit per tag). A sweep owns the macro port, stamps a tag's deadline on its first visit and compares on later ones. A tag times out between T and T plus two sweeps of 512 cycles and one tick. Allocations, notices and frees carry a one-bit generation of the tag. A release needs none, because a slice's messages reach the tracker in order. A slice ignores a notice or a free of the wrong generation.
 - Time counts in ``clk_core``. Only a toggle flop crosses from ``clk_ref``, through a two-flop synchronizer, so a reset of ``clk_ref`` alone pauses time and never moves it back.
 
 Slice-to-top signals are registered on both sides, and the top relays them through one register stage in each channel they cross.
+
+A window write reaches a slice as three writes to its staging registers (0x00 base, 0x01 limit, 0x02 target) and a write to its commit register (0x03), which carries the window index in data bits 7:0. The channel carries two address bits, because the top writes nothing else. A slice pulses ``cfg_wr_done`` once for every commit, after applying it. A commit with an index of ``WINDOWS`` or more still pulses ``cfg_wr_done`` and changes nothing, although ``cfg_unit`` never sends one. ``cfg_unit`` waits for every slice's ``cfg_wr_done`` after a commit and for ``cfg_rd_done`` after a read, with no time limit (Mattoon-P2P interface, Known weaknesses).
 
 Memories
 --------
@@ -222,7 +246,7 @@ The views are typical only, so every figure that rests on them is an estimate an
 Slice outline
 -------------
 
-The slice is sized at 46% utilization, counting standard cells and macros over the core. Until the first synthesis we plan with 28,000 cells of which about 9,000 are scan flops.
+The slice is sized at 46% utilization, counting standard cells and macros over the core. We planned with 28,000 cells of which about 9,000 are scan flops. The first synthesis of the complete slice gave 21,910 flops and 82,122 cells, so the outline was set from it (First synthesis of the slice, and Slice placement, commit 112a6ba).
 
 .. list-table::
    :header-rows: 1
@@ -230,26 +254,26 @@ The slice is sized at 46% utilization, counting standard cells and macros over t
    * - item
      - planning estimate
      - first synthesis
-   * - scan flops, 9,000 x 0.3645 um2 (``SDFHx1``, 1.350 x 0.270 um)
-     - 3,281 um2
-     - not yet run
-   * - other cells, 19,000 x 0.1134 um2 (mean width 0.42 um)
-     - 2,155 um2
-     - not yet run
+   * - scan flops (``SDFHx1``, 0.3645 um2)
+     - 9,000, 3,281 um2
+     - 21,910, 7,986 um2
+   * - other cells
+     - 19,000, 2,155 um2
+     - 60,212, 5,989 um2
    * - macros, 4 x 1,556.1 + 2 x 280.9 + 234.1 um2
      - 7,020 um2
      - 7,020 um2
    * - total
      - 12,456 um2
-     - not yet run
+     - 20,995 um2
    * - core at 46%
      - 27,077 um2
-     - not yet run
+     - 45,645 um2
    * - core outline, 1.3:1 on the site grid
-     - 187.92 x 144.72 um (3,480 sites x 536 rows), 45.8%
-     - not yet run
+     - 187.92 x 144.72 um
+     - 243.59 x 187.38 um (die 245.75 x 189.54 um)
 
-The first synthesis run fills the right-hand column, names the run, and fixes the outline. The specification's cell limit for the slice stays at 56,000, a ceiling at twice the estimate, because synthesis settings alone move the count by half.
+The 512-bit completion datapath sets the flop count: a six-beat receive queue, four stage registers, the realign carry, the release queue and the output skid hold about 8,000 flops, the windows 2,144 and the non-posted queue about 2,300. The specification's cell limit for the slice stays at 56,000, and sign-off allows synthesis 1.5 times that, which the 82,122 cells meet.
 
 Floorplan
 ---------
@@ -260,37 +284,34 @@ The block is a strip of about 6:1. From west to east:
    :header-rows: 1
 
    * - region
-     - x (um)
+     - width (um)
      - contents
    * - top logic
-     - 0 to 80
-     - ``cfg_unit``, ``tag_collect``, ``cpl_timeout`` with its four macros, about 30% utilized
-   * - channel
-     - 80 to 92
-     - relay registers for all four slices
+     - 59.9
+     - ``cfg_unit``, ``tag_collect``, ``cpl_timeout`` with its four macros, and the first relay stage of every channel
    * - ``u_slice0``
-     - 92 to 279.92
+     - 245.75
      -
    * - channel
-     - 279.92 to 291.92
+     - 11.72
      - relay registers for slices 1 to 3
    * - ``u_slice1``
-     - 291.92 to 479.84
+     - 245.75
      -
    * - channel
-     - 479.84 to 491.84
+     - 11.72
      - relay registers for slices 2 and 3
    * - ``u_slice2``
-     - 491.84 to 679.76
+     - 245.75
      -
    * - channel
-     - 679.76 to 691.76
+     - 11.72
      - relay registers for slice 3
    * - ``u_slice3``
-     - 691.76 to 879.68
+     - 245.75
      -
 
-The strip is 879.68 um wide and 150.12 um high, 5.9:1. A band of 2.70 um (10 rows) along the north and south edges holds the top's port buffers, about 855 a slice, so they fill about 12% of it. The channels are 12 um, the specification's limit. Their rows are too short for the stock tap step, so the top's floorplan script places a tap in every channel row segment.
+The strip is 1,082.54 um wide and 198.18 um high, 5.5:1 (Top placement). A band of 2.16 um (8 rows, a whole number of M2 and M4 tracks) along the north and south edges holds the top's port buffers, right across from the slice pins they serve. The channels are 11.72 um, inside the specification's 12 um, and the relay registers are fenced into them. Their rows are too short for the stock tap step, so the top's floorplan script places a tap in every channel row segment.
 
 Inside the slice:
 
@@ -346,7 +367,7 @@ Power
    * - slice macros (4 x 4 + 3 x 2 mW)
      - 22 mW
      -
-   * - slice standard cells (estimate: clock pins of 9,000 flops, the clock tree and logic)
+   * - slice standard cells (estimate from the plan's 9,000 flops, to be replaced by the workload's power run on 21,910)
      - 15 mW
      - 0.74 W/mm2 over the cell area
    * - slice
@@ -456,7 +477,7 @@ Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF. The 3
 Resets
 ------
 
-Every functional flop has a synchronous reset from its domain's synchronizer (``reset_sync``). Only the synchronizer flops reset asynchronously, and they stay out of the scan chains. ``req_ready``, ``req_np_ready``, ``cfg_in_ready``, ``cpl_valid`` and ``fab_link_ready`` fall at the assertion of ``rst_core_n``. A reset of ``clk_core`` frees every tag, parent and slot, so the fabric drops the completions of requests issued before ``fab_link_ready`` fell. A reset of ``clk_ref`` alone only pauses time.
+Control flops have a synchronous reset from their domain's synchronizer (``reset_sync``). Datapath registers, the window words and the tracker's stamp words take none. Only the synchronizer flops reset asynchronously, and they stay out of the scan chains. Each slice takes ``rst_core_n`` from a synchronizer of its own at the top, so that its reset pin is reached by a clocked path, and synchronizes it again. The top's own units take the core reset through one more register, which keeps their reset tree off the path to ``cfg_in_ready``. ``req_ready``, ``req_np_ready``, ``cfg_in_ready``, ``cpl_valid`` and ``fab_link_ready`` fall at the assertion of ``rst_core_n``. A reset of ``clk_core`` frees every tag, parent and slot, so the fabric drops the completions of requests issued before ``fab_link_ready`` fell. A reset of ``clk_ref`` alone only pauses time.
 
 Scan
 ----
@@ -467,19 +488,21 @@ Chains hold at most 1,000 flops and never mix clocks.
    :header-rows: 1
 
    * - level
-     - flops (estimate)
+     - flops
      - chains
      - flops a chain
    * - slice
-     - 9,000
-     - 12 (``scan_in[11:0]``)
-     - 750
+     - 21,910 (first synthesis)
+     - 24 (``scan_in[23:0]``)
+     - 912 to 921
    * - top
-     - 5,000 (tracker 3,072 for a valid, a stamped and a generation bit per tag; relays 1,300; units 650)
+     - 4,776 (tracker 3,347, relays about 880, units about 500)
      - 6 (``scan_in[5:0]``)
-     - 830
+     - 952 or 953, and 1 on the ``clk_ref`` chain
 
-The slice's 12 chains leave room for 12,000 flops and the top's six for 6,000. If the first synthesis passes either figure, the chains are rebalanced before the outline is frozen. Every scanned flop of the top is on ``clk_core``. The time toggle is the only ``clk_ref`` flop, and a chain of its own would take one of the six, so it stays unscanned and is listed with the reset synchronizer flops (two in each slice, four at the top). Shift at 100 MHz takes about 10 us a pattern through the longest chain.
+The slice's 21,910 flops, less its two pairs of reset-synchronizer flops, take 24 chains of 912 to 921 flops. The top's 4,763 scanned ``clk_core`` flops take five chains of 952 or 953. The time toggle is the only ``clk_ref`` flop and sits alone on the sixth chain, because no chain mixes clocks. The reset synchronizer flops stay out of the chains. Shift at 100 MHz takes about 9.2 us a pattern through the longest chain.
+
+At the top, every slice's scan inputs and outputs pass through gates held by ``scan_en``. Outside shift their long wires along the strip neither toggle nor form a functional path.
 
 Threshold voltages
 ------------------
@@ -506,8 +529,9 @@ The base arbiter keeps slack on the path from the merge buffer's read port to ``
 Verification
 ------------
 
-- Two Murphi models of the merge ran before its RTL, with ``make model`` (Protocol models). Their findings are in this plan and in the design review.
-- One self-checking top-level testbench, written from the specification and the interface note, has at most twelve runs under 40 s together: ``workload``, ``latency``, ``port_backpressure``, ``merge_order``, ``reservation``, ``completion_error``, ``timeout``, ``posted_pass``, ``window_update``, ``core_reset``, ``ref_reset`` and ``config``, chosen by ``+test=NAME``. ``workload`` prints the header and beat rates and ``latency`` the two latencies.
+- Two Murphi models of the merge ran before its RTL, and a third, the resume model, follows the completion path as built, all with ``make model`` (Protocol models). Their findings are in this plan and in the design review.
+- One self-checking top-level testbench, written from the specification and the interface note, has at most twelve runs under 40 s together: ``workload``, ``latency``, ``port_backpressure``, ``merge_order``, ``reservation``, ``completion_error``, ``timeout``, ``posted_pass``, ``window_update``, ``core_reset``, ``ref_reset`` and ``config``, chosen by ``+test=NAME``. ``workload`` prints the header and beat rates and ``latency`` the two latencies. All twelve pass with ``make bench``. The design review table (Design review) gives the review cases that each run contains and those it lacks.
+- The testbench compares neither ``lower_addr`` on beats with no enabled lane nor ``poisoned`` on CA and unmatched-read completions, so a fault in either goes unseen.
 - Own scripts cover scan shift through every chain, a four-state run with no control output unknown after reset, flat timing across the hierarchy, utilization, channel width, the Vt mix, port-register skew and insertion delay.
 
 RTL freeze
