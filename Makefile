@@ -12,6 +12,7 @@ build/stamps/%.sha: FORCE
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/checks.mk
 include model/model.mk
 
 STAMP_slice_synth = $(SLICE_RTL) constraints/slice.sdc tools/synth.tcl tools/libraries.tcl
@@ -19,7 +20,7 @@ STAMP_top_synth = $(TOP_RTL) constraints/top.sdc tools/synth.tcl tools/libraries
 STAMP_slice_flow = constraints/slice.sdc $(SLICE_FLOW)
 STAMP_top_flow = constraints/top.sdc $(TOP_FLOW)
 
-.PHONY: help bench pictures early-slice early-top function-slice function-top \
+.PHONY: help bench pictures early-slice early-top function-slice function-top own-checks \
   ci signoff signoff-slice signoff-top
 
 help:
@@ -51,8 +52,14 @@ pictures: $(SLICE_LAYOUT)/place.png $(TOP_LAYOUT)/place.png
 	cp $(SLICE_LAYOUT)/place.png doc/images/slice_place.png
 	cp $(TOP_LAYOUT)/place.png doc/images/top_place.png
 
+# OWN CHECKS
+# Scan shift through every chain, the four-state reset check and the Vt mix, with the
+# bad inputs that each must fail on.
+own-checks: check-scan-slice check-scan-top check-xprop check-xprop-placed check-vt check-own-cases
+
 # CONTINUOUS INTEGRATION
-ci: tools-present function-slice function-top early-slice early-top equiv-placed-slice check-floorplan-slice check-floorplan-cases
+ci: tools-present function-slice function-top early-slice early-top equiv-placed-slice check-floorplan-slice check-floorplan-cases \
+  own-checks
 
 # FULL SIGN-OFF
 signoff-slice: layout-slice
@@ -61,4 +68,4 @@ signoff-slice: layout-slice
 signoff-top: layout-top
 	signoff run signoff/top.toml
 
-signoff: signoff-slice signoff-top
+signoff: signoff-slice signoff-top own-checks
