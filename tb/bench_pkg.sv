@@ -98,6 +98,7 @@ package mattoon_bench;
   script_entry_t fabric_script[PORTS][$];
   raw_beat_t     fabric_raw[PORTS][$];
   int unsigned   fabric_release[PORTS][$];    // request ids whose parked or silent pieces may go
+  int unsigned   fabric_unhold[PORTS][$];     // request ids whose parked pieces may go, silent ones kept
   longint        fabric_beats_sent[PORTS] = '{default: 0};
   longint        fabric_no_credit[PORTS] = '{default: 0}; // cycles with a beat ready and no completion credit
   longint        fabric_no_beat[PORTS] = '{default: 0}; // cycles with no beat ready
@@ -110,6 +111,15 @@ package mattoon_bench;
       fabric_plan[id].silent_pieces = 0;
     end
     fabric_release[port].push_back(id);
+  endfunction
+
+  // Parked pieces of a request are answered from now on, silent pieces stay silent.
+  function automatic void release_held(int port, int unsigned id);
+    if (fabric_plan.exists(id)) begin
+      fabric_plan[id].hold = 1'b0;
+      fabric_plan[id].hold_pieces = 0;
+    end
+    fabric_unhold[port].push_back(id);
   endfunction
 
   function automatic fabric_knobs_t fabric_default();

@@ -63,6 +63,7 @@ module mattoon_fabric_model #(
     fabric_script[PORT].delete();
     fabric_raw[PORT].delete();
     fabric_release[PORT].delete();
+    fabric_unhold[PORT].delete();
     return_posted.delete();
     return_np.delete();
     credits_posted = 0;
@@ -304,6 +305,14 @@ module mattoon_fabric_model #(
             jobs[i].held = 1'b0;
             jobs[i].silent = 1'b0;
           end
+      end
+
+      while (fabric_unhold[PORT].size() != 0) begin
+        int unsigned id;
+        id = fabric_unhold[PORT].pop_front();
+        foreach (jobs[i])
+          if (jobs[i].request.id() == id)
+            jobs[i].held = 1'b0;
       end
 
       // completion beats

@@ -699,6 +699,39 @@ module mattoon_tb;
     end
   endtask
 
+  // Two parked reads leave 68 beats in the buffer, which a slice with no read going on spreads
+  // over both banks in turn. Two reads then each have one beat buffered and drained, one after
+  // the other, so the second beat takes the slot that the first has just left.
+  task automatic merge_slot_reuse(int port);
+    fabric_plan_t plan;
+    int unsigned parked[2];
+    int unsigned pair[2];
+    int order[$];
+    plan = plan_default();
+    plan.hold = 1'b1;
+    parked[0] = push_planned(port, read_at(page('h328), 1024), plan);
+    parked[1] = push_planned(port, read_at(page('h329), 192), plan);
+    pair[0] = push_planned(port, read_at(page('h208) + 48, 32), plan);
+    pair[1] = push_planned(port, read_at(page('h208) + 176, 32), plan);
+    wait_issued(pair[1], 2);
+    for (int k = 1; k < 16; k++)
+      order.push_back(k);
+    script_pieces(port, parked[0], order);
+    script_pieces(port, parked[1], '{1, 2});
+    foreach (pair[i]) begin
+      script_pieces(port, pair[i], '{1});
+      script_beats(port, pair[i], '{-1, -1, -1, -1});
+      script_pieces(port, pair[i], '{0});
+      script_beats(port, pair[i], '{-1, -1, -1, -1});
+    end
+    script_pieces(port, parked[0], '{0});
+    script_pieces(port, parked[1], '{0});
+    wait_done(pair[0]);
+    wait_done(pair[1]);
+    wait_done(parked[0]);
+    wait_done(parked[1]);
+  endtask
+
   task automatic run_merge_order();
     fabric_knobs_t knobs;
     watchdog = 60000;
@@ -711,6 +744,8 @@ module mattoon_tb;
       merge_order_on(2);
       merge_order_on(3);
     join
+    drain();
+    merge_slot_reuse(0);
     drain();
 
     // reads and writes mixed, every piece answered out of order
@@ -841,6 +876,70 @@ module mattoon_tb;
   endtask
 
   // TIMEOUTS
+  // Silent pieces on chosen tags of one slice: piece 0 of a split read on tags 23 and 176 and an
+  // unsplit read on tag 230. The slice gives out the lowest free tag, so parked reads fill every
+  // tag below. Exactly one other tag is taken between tag 230's allocation and its notice, because
+  // the port stays out of the traffic until the three notices are in.
+  task automatic timeout_places(int port);
+    int places[3];
+    int unsigned place_ids[3];
+    int unsigned parked[$];
+    int unsigned last;
+    int next_tag;
+    int waited;
+    fabric_plan_t held;
+    fabric_plan_t split_plan;
+    fabric_plan_t silent_plan;
+    places = '{23, 176, 230};
+    held = plan_default();
+    held.hold = 1'b1;
+    split_plan = plan_default();
+    split_plan.silent_pieces = 1;
+    split_plan.hold_pieces = 2;
+    silent_plan = plan_default();
+    silent_plan.silent_pieces = 1;
+
+    next_tag = 0;
+    foreach (places[k]) begin
+      while (next_tag < places[k]) begin
+        parked.push_back(push_planned(port, read_at(page('h100) + 64 * (next_tag % 16) + 3, 5), held));
+        next_tag++;
+      end
+      if (k < 2) begin
+        place_ids[k] = push_planned(port, read_at(page('h200) + 128 * k + 48, 32), split_plan);
+        next_tag += 2;
+      end
+      else begin
+        place_ids[k] = push_planned(port, read_at(page('h100) + 1024 + 7, 9), silent_plan);
+        next_tag++;
+      end
+    end
+    last = push_planned(port, read_at(page('h100) + 2048, 16), held);
+    wait_issued(last, 1);
+    foreach (places[k])
+      if (find(place_ids[k]).tag[0] != places[k])
+        fail($sformatf("test setup: the silent piece of request %0d took tag %0d, not %0d", place_ids[k],
+                       find(place_ids[k]).tag[0], places[k]));
+    foreach (parked[i])
+      release_held(port, parked[i]);
+    release_held(port, place_ids[0]);
+    release_held(port, place_ids[1]);
+    release_held(port, last);
+
+    waited = 0;
+    while (sb.notices[port] < 3) begin
+      @(posedge clk_core);
+      if (++waited > 10 * sb.timeout_ticks + 4000)
+        fail($sformatf("only %0d of 3 timeouts reported for slice %0d", sb.notices[port], port));
+    end
+    foreach (place_ids[k])
+      unpark(port, place_ids[k]);
+    wait_done(place_ids[0], 1000);
+    wait_done(place_ids[1], 1000);
+    port_knobs[port].generate_on = 1'b1;
+    port_knobs[port].read_permille = 300;
+  endtask
+
   task automatic run_timeout();
     int ticks;
     int unsigned silent[$];
@@ -854,48 +953,53 @@ module mattoon_tb;
     set_timeout(ticks);
     all_fabrics(fabric_default());
 
-    // port 0: unsplit reads left unanswered, allocated at different phases of the sweep
-    plan = plan_default();
-    plan.silent_pieces = 1;
-    for (int i = 0; i < 4; i++) begin
-      silent.push_back(push_planned(0, read_at(page('h100) + 4096 * i + 16, 16 + 8 * i), plan));
-      wait_cycles(97 + 61 * i);
-    end
-
-    // port 1: the middle piece of three is never answered
-    plan.silent_pieces = 2;
-    middle = push_planned(1, read_at(page('h300) + 128, 192), plan);
-
-    // traffic that cycles through the tags while the timeouts run
     regions.delete();
     add_region(page('h100), page('h100), 1, 1, 0, 1, 32, 1, 1);
-    for (int p = 0; p < PORTS; p++) begin
-      port_knobs[p].generate_on = 1'b1;
-      port_knobs[p].read_permille = 300;
-    end
+    fork
+      timeout_places(3);
+      begin
+        // port 0: unsplit reads left unanswered, allocated at different phases of the sweep
+        plan = plan_default();
+        plan.silent_pieces = 1;
+        for (int i = 0; i < 4; i++) begin
+          silent.push_back(push_planned(0, read_at(page('h100) + 4096 * i + 16, 16 + 8 * i), plan));
+          wait_cycles(97 + 61 * i);
+        end
 
-    waited = 0;
-    while (sb.timeouts_total < 5) begin
-      @(posedge clk_core);
-      if (++waited > 10 * ticks + 4000)
-        fail($sformatf("only %0d of 5 timeouts reported", sb.timeouts_total));
-    end
+        // port 1: the middle piece of three is never answered
+        plan.silent_pieces = 2;
+        middle = push_planned(1, read_at(page('h300) + 128, 192), plan);
 
-    // late completions for the retired tags, a tag of another slice and a free tag
-    foreach (silent[i])
-      unpark(0, silent[i]);
-    unpark(1, middle);
-    raw.hdr = '0;
-    raw.data = '0;
-    raw.hdr.tag = {2'd2, 8'h5A};
-    raw.hdr.count = 5'd16;
-    fabric_raw[0].push_back(raw);
-    for (int t = 255; t >= 0; t--)
-      if (sb.tag_owner[3][t] == null) begin
-        raw.hdr.tag = {2'd3, 8'(t)};
-        fabric_raw[3].push_back(raw);
-        break;
+        // traffic that cycles through the tags while the timeouts run
+        for (int p = 0; p < PORTS - 1; p++) begin
+          port_knobs[p].generate_on = 1'b1;
+          port_knobs[p].read_permille = 300;
+        end
+
+        waited = 0;
+        while (sb.timeouts_total < 8) begin
+          @(posedge clk_core);
+          if (++waited > 10 * ticks + 4000)
+            fail($sformatf("only %0d of 8 timeouts reported", sb.timeouts_total));
+        end
+
+        // late completions for the retired tags, a tag of another slice and a free tag
+        foreach (silent[i])
+          unpark(0, silent[i]);
+        unpark(1, middle);
+        raw.hdr = '0;
+        raw.data = '0;
+        raw.hdr.tag = {2'd2, 8'h5A};
+        raw.hdr.count = 5'd16;
+        fabric_raw[0].push_back(raw);
+        for (int t = 255; t >= 0; t--)
+          if (sb.tag_owner[3][t] == null) begin
+            raw.hdr.tag = {2'd3, 8'(t)};
+            fabric_raw[3].push_back(raw);
+            break;
+          end
       end
+    join
 
     // tags keep cycling for a further timeout period, so early reuse of a retired tag shows
     wait_cycles(12 * ticks);
@@ -1236,6 +1340,8 @@ module mattoon_tb;
       void'(push(p, read_at(page('h600) + 1000, 48)));
       void'(push(p, read_at(page('h100) + 64 * p, 16)));
       void'(push(p, read_at(page('h100) + 1023, 1)));
+      void'(push(p, read_at(page('h601) + 1000, 48)));
+      void'(push(p, write_at(page('h7FF) + 1010, 40)));
     end
     drain();
     check_stats();
@@ -1248,7 +1354,9 @@ module mattoon_tb;
     fabric_knobs_t knobs;
     fabric_plan_t plan;
     int unsigned held[$];
+    int unsigned parked[$];
     int unsigned id;
+    int unsigned waiting;
     logic [63:0] value;
     watchdog = 60000;
     standard_windows();
@@ -1267,9 +1375,12 @@ module mattoon_tb;
     plan.error_status = STATUS_UR;
     void'(push_planned(0, read_at(page('h100) + 2048 + 9, 40), plan));
 
-    // port 1: a later piece fails before piece 0 returns, so the CA owes every byte
+    // port 1: a later piece fails before piece 0 returns, so the CA owes every byte. Five parked
+    // split reads take the lowest parents first, so the failing read has the sixth.
     plan = plan_default();
     plan.hold = 1'b1;
+    for (int i = 0; i < 5; i++)
+      parked.push_back(push_planned(1, read_at(page('h200 + 8) + 128 * i + 48, 32), plan));
     plan.error_piece = 1;
     plan.error_beat = 0;
     id = push_planned(1, read_at(page('h300 + 16) + 512 + 9, 250), plan);
@@ -1280,6 +1391,8 @@ module mattoon_tb;
       fail($sformatf("request %0d: piece 1 failed before piece 0 returned, CA for all %0d bytes expected by now",
                      id, 4 * 250));
     unpark(1, id);
+    foreach (parked[i])
+      unpark(1, parked[i]);
 
     // port 2: piece 1 buffered, piece 0 closes the gap, piece 2 fails while those beats drain
     plan = plan_default();
@@ -1307,6 +1420,33 @@ module mattoon_tb;
       fail($sformatf("request %0d: every piece issued although the merge buffer was reserved", id));
     foreach (held[i])
       unpark(3, held[i]);
+    drain();
+
+    // port 2: with every parent held, a read waits for the parent of a read that fails. That
+    // parent's slots are cleared before it is given out again, and the waiting read's second
+    // piece returns first, so its beats sit in the buffer while its first piece is due.
+    plan = plan_default();
+    plan.hold = 1'b1;
+    plan.error_piece = 0;
+    plan.error_beat = 0;
+    id = push_planned(2, read_at(page('h200 + 16) + 48, 32), plan);
+    plan = plan_default();
+    plan.hold = 1'b1;
+    parked.delete();
+    for (int i = 0; i < PARENTS - 1; i++)
+      parked.push_back(push_planned(2, read_at(page('h200 + 16) + 128 * (i % 8) + 48, 32), plan));
+    waiting = push_planned(2, read_at(page('h700 + 2) + 16, 1008), plan);
+    wait_issued(parked[$], 2);
+    wait_cycles(20);
+    if (issued(waiting) != 0)
+      fail($sformatf("request %0d issued while %0d split reads held every parent", waiting, PARENTS));
+    unpark(2, id);
+    wait_done(id);
+    wait_issued(waiting, 2);
+    script_pieces(2, waiting, '{1, 0});
+    wait_done(waiting);
+    foreach (parked[i])
+      unpark(2, parked[i]);
     drain();
 
     // random traffic with errors
