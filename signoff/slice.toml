@@ -1,10 +1,13 @@
 include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
 
+[vars]
+final = "build/slice/final"
+
 [files]
 synth = "build/slice/synth/mattoon_slice.v"
-def = "build/slice/final/mattoon_slice.def"
-gds = "build/slice/final/mattoon_slice.gds"
+def = "$final/mattoon_slice.def"
+gds = "$final/mattoon_slice.gds"
 
 [[mode]]
 name = "func"

@@ -177,7 +177,7 @@ proc buffer_level {net} {
     set group [lrange $loads $first [expr {$first + $::scan_enable_fanout - 1}]]
     set name "scan_enable_[incr ::scan_enable_buffers]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer_cell] $name]
-    set branch [new_net $name]
+    set branch [new_net "${name}_net"]
     set x 0
     set y 0
     foreach iterm $group {

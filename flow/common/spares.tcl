@@ -140,7 +140,7 @@ foreach entry $free_rows {
     }
     if {$tie_inst eq ""} {
       set tie_inst [odb::dbInst_create $block $master "SPARE_TIE_[incr placed]"]
-      set tie_net [new_net "SPARE_TIE_$placed"]
+      set tie_net [new_net "spare_tie_net_$placed"]
       [$tie_inst findITerm L] connect $tie_net
       place_in_row $tie_inst $x $row
       $tie_inst setDoNotTouch 1
