@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. flow common platform.tcl]
 
 # TARGETS
 set targets [dict create \
-  slice [dict create utilization 46.0 utilization_tolerance 0.5 chains 12 signal_layer M5 supply_layers {}] \
+  slice [dict create utilization 46.0 utilization_tolerance 0.5 chains 24 signal_layer M5 supply_layers {}] \
   top   [dict create chains 6 signal_layer M7 supply_layers {M8 M9} slices 4 channel 12.0]]
 set chain_limit 1000
 set scan_enable_fanout_limit 32
