@@ -35,6 +35,39 @@ set mode flow
 # REPAIR
 set max_fanout 24
 
+# CLOCK TREE
+# LVT buffers, as the flops.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_sink_cluster 24
+set memory_clock_pins {clk rclk wclk}
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+
+# REPAIR AFTER THE TREE
+# Setup and hold are repaired at both corners in one session.
+set timing_corners {SS FF}
+set setup_margin 0
+
+# GLOBAL ROUTE
+# Capacity kept back for the detailed router, more on the layers that reach
+# the cells' pins.
+set layer_adjustments {M2-M3 0.3 M4-M7 0.2}
+
+# DETAILED ROUTE
+set route_repair_rounds 3
+set route_repair_reach 1.0               ;# um round a marker whose nets are routed again
+
+# FILL
+# Plain fillers only, of every Vt, since a gap takes the implant of its
+# neighbours. The decap cells carry M1 obstructions that would break spacing
+# to the wires already routed.
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # ROUTING
 set rc_script [file join $platform_dir setRC.tcl]
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
 set tracks_script [file join $platform_dir openRoad make_tracks.tcl]

@@ -45,3 +45,6 @@ set spare_flops 8
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
+
+# CLOCK TREE AND REPAIR
+set hold_margin 10                        ;# ps, for the change from estimated to extracted wires

@@ -40,3 +40,6 @@ set scan_enable_band 5.4
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+
+# CLOCK TREE AND REPAIR
+set hold_margin 10                        ;# ps

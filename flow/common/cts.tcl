@@ -1,0 +1,205 @@
+set lef_only 1
+source [file join [file dirname [info script]] platform.tcl]
+source [file join $flow_dir common util.tcl]
+source [file join $flow_dir common corners.tcl]
+source [file join $flow_dir common stages.tcl]
+
+open_stage 8_place
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_max_fanout $max_fanout [current_design]
+
+# The platform's clock wire is far more resistive than the M5 that the trunks take.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# MEMORY CLOCKS
+# The tree builder would give the memories a tree of their own, clocked well
+# before the registers that they exchange data with. Each memory's clock pins
+# are moved behind a buffer of their own beside the macro instead. The
+# builder takes that buffer for one more sink of the register tree and
+# balances the memory with the registers.
+set memories 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_cells} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $memory_clock_pins && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "memory_clock_buffer_[incr memories]"]
+  set branch [new_net "memory_clock_$memories"]
+  [$buffer findITerm A] connect [[lindex $pins 0] getNet]
+  [$buffer findITerm Y] connect $branch
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    incr pin_x [expr {[$box xCenter] / [llength $pins]}]
+    incr pin_y [expr {[$box yCenter] / [llength $pins]}]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+
+  # beside the pins, clear of the macro's halo
+  set macro_box [$inst getBBox]
+  set clearance [dbu [expr {$macro_halo + $site_width}]]
+  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - $clearance - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $clearance}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+}
+puts "memories clocked through a buffer of their own: $memories"
+detailed_placement
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_sink_cluster {*}[stage_options CTS_ARGS]
+
+# SCAN ORDER BY CLOCK LEAF
+# A shift path between registers on far branches of the tree misses hold by
+# the derates on all that the branches don't share; before the reorder these
+# paths took most of the hold buffers. Each chain keeps its registers, and
+# takes those on one leaf net in a row, in the order in which it first
+# reached the leaf.
+set handle [open [file join $results_dir $place_input.chains] r]
+set chains {}
+while {[gets $handle line] >= 0} {
+  if {[regexp {^chain (\d+) clock (\S+) length \d+} $line -> index root]} {
+    lappend chains [list $index $root {}]
+  } else {
+    lset chains end 2 [concat [lindex $chains end 2] [list [string trim $line]]]
+  }
+}
+close $handle
+
+# A chain must not end on the first stage of a synchronizer.
+proc from_other_clock {inst root} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return 0
+  }
+  set source [$driver getInst]
+  if {![is_register [[$source getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[clock_root [$source findITerm CLK]] ne $root}]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [lindex [cell_family [[$inst getMaster] getName]] 0]]
+}
+
+set loose {}
+set far_before 0
+set far_after 0
+set handle [open [file join $results_dir 9_cts.chains] w]
+foreach chain $chains {
+  lassign $chain index root names
+  set leaves [dict create]
+  set previous_leaf ""
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "chain $index lists $name, which the design lacks"
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $inst
+    if {$leaf ne $previous_leaf} {
+      incr far_before
+    }
+    set previous_leaf $leaf
+  }
+  set flops [concat {*}[dict values $leaves]]
+  incr far_after [dict size $leaves]
+  if {[from_other_clock [lindex $flops end] $root]} {
+    set flops [linsert [lrange $flops 0 end-2] end [lindex $flops end] [lindex $flops end-1]]
+  }
+
+  # Repeaters that fed a scan input may be left with no load; they go below.
+  set previous [port_net "scan_in\[$index\]"]
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    set old [$scan_input getNet]
+    if {$old ne "NULL" && [set driver [$old getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
+      lappend loose [[$driver getInst] getName]
+    }
+    $scan_input disconnect
+    $scan_input connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [new_net "[$inst getName]_scan_q"]
+    }
+    set previous [$output getNet]
+  }
+  set out_buffer [[[port_net "scan_out\[$index\]"] getFirstOutput] getInst]
+  set buffer_input [$out_buffer findITerm A]
+  set old [$buffer_input getNet]
+  if {$old ne "NULL" && [set driver [$old getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
+    lappend loose [[$driver getInst] getName]
+  }
+  $buffer_input disconnect
+  $buffer_input connect $previous
+
+  puts $handle "chain $index clock $root length [llength $flops]"
+  foreach inst $flops {
+    puts $handle "  [$inst getName]"
+  }
+}
+close $handle
+puts "scan hops between leaf nets: $far_before before the reorder, $far_after after"
+
+set removed 0
+set loose [lsort -unique $loose]
+while {[llength $loose] > 0} {
+  set inst [$block findInst [lindex $loose 0]]
+  set loose [lrange $loose 1 end]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  set net [$output getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$input ne "NULL" && [set driver [$input getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
+    lappend loose [[$driver getInst] getName]
+  }
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr removed
+}
+puts "repeaters left without a load and removed: $removed"
+
+# REPAIR WITH THE TREE
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraints find once the tree is there.
+set clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+connect_supplies
+check_supplies
+
+# FIGURES
+estimate_parasitics -placement
+write_figures 9_cts
+write_timing_reports 9_cts
+
+save_stage 9_cts
