@@ -126,3 +126,100 @@ $(SLICE_LAYOUT)/place.png: $(SLICE_LAYOUT)/8_place.odb
 $(TOP_LAYOUT)/place.png: $(TOP_LAYOUT)/8_place.odb
 	$(top_layout_env) PICTURE_DEF=$(abspath $(TOP_LAYOUT)/8_place.def) PICTURE_PNG=$(abspath $@) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(TOP_LAYOUT)/logs/picture.log 2>&1
+
+# AFTER PLACEMENT
+# Clock tree, global and detailed route, antenna check, fill and the final
+# database, DEF, netlist and parasitics, a stage a session as before; then the
+# GDS, streamed by KLayout from the DEF and the cells' own layouts. Options of
+# the router's own, beyond OpenROAD's, reach the flow's scripts in the
+# variables below, by stage.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The tree builder's -max_skew bounds all skew, a reserve for routing
+# included, which it put at 47 ps in the slice and 75 ps at the top.
+SLICE_TOOL_OPTIONS := CTS_ARGS="-max_skew 40"
+TOP_TOOL_OPTIONS := CTS_ARGS="-max_skew 90"
+
+SLICE_FINAL := build/slice/final
+TOP_FINAL := build/top/final
+slice_final_layout_env = $(slice_layout_env) FINAL_DIR=$(SLICE_FINAL) $(SLICE_TOOL_OPTIONS)
+
+# The memories ship without a layout, so their cells stay empty in the GDS.
+EMPTY_CELLS := 'fake.*'
+
+# $(call stream_gds,top cell,log,extra options)
+define stream_gds
+$(KLAYOUT_PYTHON) flow/common/gds.py --def $< --top $(1) --platform $(PLATFORM_DIR) --allow-empty $(EMPTY_CELLS) \
+  $(3) --out $@ > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# SLICE TO GDS
+$(SLICE_LAYOUT)/9_cts.odb: $(SLICE_LAYOUT)/8_place.odb
+	$(call run_stage,slice_final,cts)
+$(SLICE_LAYOUT)/10_global_route.odb: $(SLICE_LAYOUT)/9_cts.odb
+	$(call run_stage,slice_final,global_route)
+$(SLICE_LAYOUT)/11_detailed_route.odb: $(SLICE_LAYOUT)/10_global_route.odb
+	$(call run_stage,slice_final,detailed_route)
+$(SLICE_LAYOUT)/12_antenna.odb: $(SLICE_LAYOUT)/11_detailed_route.odb
+	$(call run_stage,slice_final,antenna)
+$(SLICE_LAYOUT)/13_fill.odb: $(SLICE_LAYOUT)/12_antenna.odb
+	$(call run_stage,slice_final,fill)
+$(SLICE_FINAL)/mattoon_slice.def: $(SLICE_LAYOUT)/13_fill.odb
+	$(call run_stage,slice_final,final)
+$(SLICE_FINAL)/mattoon_slice.odb $(SLICE_FINAL)/mattoon_slice.v $(SLICE_FINAL)/mattoon_slice.spef: $(SLICE_FINAL)/mattoon_slice.def ;
+$(SLICE_FINAL)/mattoon_slice.gds: $(SLICE_FINAL)/mattoon_slice.def flow/common/gds.py
+	$(call stream_gds,mattoon_slice,$(SLICE_FINAL)/logs/gds.log)
+
+# The top is signed off on views of the routed slice, each corner in a
+# session of its own, with the slice's extracted parasitics and built tree.
+$(SLICE_FINAL)/mattoon_slice_%.lib: $(SLICE_FINAL)/mattoon_slice.odb $(SLICE_FINAL)/mattoon_slice.spef
+	mkdir -p $(@D)/logs
+	CORNER=$* ABSTRACT_DB=$(SLICE_FINAL)/mattoon_slice.odb ABSTRACT_SPEF=$(SLICE_FINAL)/mattoon_slice.spef \
+	  $(slice_layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/common/abstract.tcl \
+	  > $(@D)/logs/abstract_$*.log 2>&1 || { tail -20 $(@D)/logs/abstract_$*.log; exit 1; }
+$(SLICE_FINAL)/mattoon_slice.lef: $(SLICE_FINAL)/mattoon_slice_SS.lib
+
+SLICE_VIEWS := $(SLICE_FINAL)/mattoon_slice.lef $(addprefix $(SLICE_FINAL)/mattoon_slice_,SS.lib TT.lib FF.lib)
+
+# TOP TO GDS
+# The top that goes to GDS is floorplanned and placed again on the routed
+# slice's views, in a folder of its own; the one in $(TOP_LAYOUT) stays the
+# early start on the placed views.
+TOP_FINAL_LAYOUT := build/top/layout_final
+top_final_layout_env = $(top_layout_env) RESULTS_DIR=$(TOP_FINAL_LAYOUT) REPORTS_DIR=$(TOP_FINAL_LAYOUT)/reports \
+  SLICE_ABSTRACT_DIR=$(SLICE_FINAL) FINAL_DIR=$(TOP_FINAL) $(TOP_TOOL_OPTIONS)
+
+$(TOP_FINAL_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) build/stamps/top_flow.sha $(SLICE_VIEWS)
+	$(call run_stage,top_final,floorplan)
+$(TOP_FINAL_LAYOUT)/2_pins.odb: $(TOP_FINAL_LAYOUT)/1_floorplan.odb
+	$(call run_stage,top_final,pins)
+$(TOP_FINAL_LAYOUT)/3_pdn.odb: $(TOP_FINAL_LAYOUT)/2_pins.odb
+	$(call run_stage,top_final,pdn)
+$(TOP_FINAL_LAYOUT)/4_scan.odb: $(TOP_FINAL_LAYOUT)/3_pdn.odb
+	$(call run_stage,top_final,scan_swap)
+$(TOP_FINAL_LAYOUT)/5_global_place.odb: $(TOP_FINAL_LAYOUT)/4_scan.odb
+	$(call run_stage,top_final,global_place)
+$(TOP_FINAL_LAYOUT)/6_scan_stitch.odb: $(TOP_FINAL_LAYOUT)/5_global_place.odb
+	$(call run_stage,top_final,scan_stitch)
+$(TOP_FINAL_LAYOUT)/8_place.odb: $(TOP_FINAL_LAYOUT)/6_scan_stitch.odb
+	$(call run_stage,top_final,place)
+$(TOP_FINAL_LAYOUT)/9_cts.odb: $(TOP_FINAL_LAYOUT)/8_place.odb
+	$(call run_stage,top_final,cts)
+$(TOP_FINAL_LAYOUT)/10_global_route.odb: $(TOP_FINAL_LAYOUT)/9_cts.odb
+	$(call run_stage,top_final,global_route)
+$(TOP_FINAL_LAYOUT)/11_detailed_route.odb: $(TOP_FINAL_LAYOUT)/10_global_route.odb
+	$(call run_stage,top_final,detailed_route)
+$(TOP_FINAL_LAYOUT)/12_antenna.odb: $(TOP_FINAL_LAYOUT)/11_detailed_route.odb
+	$(call run_stage,top_final,antenna)
+$(TOP_FINAL_LAYOUT)/13_fill.odb: $(TOP_FINAL_LAYOUT)/12_antenna.odb
+	$(call run_stage,top_final,fill)
+$(TOP_FINAL)/mattoon_p2p.def: $(TOP_FINAL_LAYOUT)/13_fill.odb
+	$(call run_stage,top_final,final)
+$(TOP_FINAL)/mattoon_p2p.odb $(TOP_FINAL)/mattoon_p2p.v $(TOP_FINAL)/mattoon_p2p.spef: $(TOP_FINAL)/mattoon_p2p.def ;
+$(TOP_FINAL)/mattoon_p2p.gds: $(TOP_FINAL)/mattoon_p2p.def $(SLICE_FINAL)/mattoon_slice.gds flow/common/gds.py
+	$(call stream_gds,mattoon_p2p,$(TOP_FINAL)/logs/gds.log,--lef $(SLICE_FINAL)/mattoon_slice.lef --gds $(SLICE_FINAL)/mattoon_slice.gds)
+
+.PHONY: final-slice final-top
+final-slice: $(SLICE_FINAL)/mattoon_slice.gds $(SLICE_VIEWS)
+final-top: $(TOP_FINAL)/mattoon_p2p.gds
