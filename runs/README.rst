@@ -96,3 +96,13 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - -
      - 23,173
      - ``03-top-placement.rst``
+   * - routed trial, placement of commit 112a6ba
+     - slice
+     - GDS and a full sign-off run
+     - +40.7
+     - 0
+     - -2.4 (flow), -9.6 (sign-off, FF)
+     - 0
+     - 2
+     - 96,947
+     - ``04-first-routed-slice.rst``

@@ -1,0 +1,49 @@
+First routed slice
+==================
+
+A trial of the stages after placement took the placed slice of commit 112a6ba through the clock tree, global and detailed routing, fill and GDS. The stage scripts of this trial are not yet part of the committed flow, so the figures below cannot yet be rebuilt by make.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - other
+   * - global route
+     - +22.8
+     - +6.7
+     - overflow 0, 96,947 cells
+   * - after detailed route and fill
+     - +40.7
+     - -2.4 (TNS -6.4)
+     - 2 router DRC markers (metal spacing)
+
+The tree reached the registers between 170 and 368 ps, a skew of 198 ps, with the merge-buffer bookkeeping registers latest.
+
+The first full sign-off run on this layout judged it as follows:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  corners      11 of 11 items passed
+   ERROR rtl, structure, crossings, equiv, power, ir, gatesim:
+         Cannot add cell `\SPARE_TIE_1' because a signal with the same name was already created
+   FAIL  electrical   port_buffers: 185 ports meet logic with no buffer or pad between: cfg_rd_addr[0] ...
+   FAIL  parasitics   169 of 99250 loaded nets have no or partial parasitics: SPARE_TIE_1 ...
+   FAIL  slack        hold/func/FF: -0.009619 ns, fab_cpl_data[493] to u_cpl_path.u_cpl_in.g_entry[0].stored_data[493]/D;
+                      74 of 45114 endpoints miss
+
+Setup passed in both modes at every corner. The causes, and what followed:
+
+- The spare tie cells and the scan-enable buffers shared names with the nets they drive, which the sign-off netlist reader refuses. The flow now gives those nets names of their own.
+- The tie nets of the spare cells were left without routing, so their parasitics are missing. Not yet mended.
+- Inputs of the top interface (``cfg_rd_addr`` and others) reach logic with no input buffer. The placement stage buffers only some ports. Not yet mended.
+- Hold at FF on the fabric completion data inputs misses by up to 9.6 ps, which is the hold margin left out at the ports. Not yet mended.
+
+The drc, routing, clocks and record checks were still running when this record was written, so they are not reported here.

@@ -4,36 +4,41 @@ Mattoon-P2P is the peer-to-peer address steering and completion merge unit of a 
 
 ![Placed slice](doc/images/slice_place.png)
 
-The placed slice (245.8 x 189.5 um): the two merge-buffer banks stand in columns on the west and east sides, the tag-table and parent-state register files along the north edge. The placed top is in `doc/images/top_place.png`.
+The placed slice (245.8 x 189.5 um, made by `make pictures`): the two merge-buffer banks stand in columns on the west and east sides, the tag-table and parent-state register files along the north edge. The placed top is in `doc/images/top_place.png`.
 
 ## Status
 
-The RTL, testbench, models, constraints and the layout flow through placement are in place at both levels, at full size. Clock trees, routing, GDS and the full sign-off run have not been built yet, so nothing is signed off. Figures come from commit 112a6ba.
+The RTL, testbench, models, constraints and the layout flow through placement are in place at both levels, at full size, and CI runs them. A first clock tree, routing and GDS of the slice exist as a trial that is not yet part of the committed flow, and one full sign-off run was made on it. Nothing is signed off. Figures come from commit dbcc74e unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, `clk_core` | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +49 ps, top +36 ps after placement, ideal clocks | `runs/02`, `runs/03` |
-| hold at SS and FF | met | not run: no clock tree yet | |
+| setup at SS, `clk_core` | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +49 ps, top +36 ps after placement, ideal clocks; the routed slice trial passes setup in every mode and corner | run records *Slice placement*, *Top placement*, *First routed slice* |
+| hold at SS and FF | met | routed slice trial: -9.6 ps at FF, 74 endpoints on `fab_cpl_data` inputs | *First routed slice* |
 | header rate | 995 permille or more | 1000 | bench `workload`, seed 1 |
 | completion beat rate | 995 permille or more | 982, missed (1000 with in-order completions) | bench `workload`, seed 1 |
 | header latency | 6 cycles at most | 5 | bench `latency` |
 | completion latency | 8 cycles at most | 5 | bench `latency` |
-| slice utilization | 46% at the start | 46.0% at floorplan, 47.4% placed | `runs/02` |
-| channels between slices | 12 um at most | 11.7 um | `runs/03` |
-| SLVT share | 32% of cells at most | slice 5.2%, top 0.3% (synthesis) | `runs/02` |
+| slice utilization | 46% at the start | 46.0% at floorplan, 47.4% placed | *Slice placement* |
+| channels between slices | 12 um at most | 11.7 um | *Top placement* |
+| SLVT share | 32% of cells at most | 3.8% of the placed slice, 1.5% of the placed top | `make check-vt` |
 | static IR drop | 3% per rail, 0.8% slice and 2.2% top | not run | |
-| global routing overflow | zero | not run | |
-| slice size | about 28,000 cells; sign-off allows 84,000 synthesized | 82,122 synthesized, 89,239 placed | `runs/01`, `runs/02` |
-| top size | about 10,000 cells; sign-off allows 30,000 synthesized | 18,727 synthesized, 23,173 placed | `runs/03` |
-| sign-off | SIGNOFF PASS at both levels | not run in full; open items in `signoff/pending` | |
+| global routing overflow | zero | not run in the committed flow | |
+| slice size | about 28,000 cells; sign-off allows 84,000 synthesized | 82,122 synthesized, 89,239 placed | *First synthesis of the slice*, *Slice placement* |
+| top size | about 10,000 cells; sign-off allows 30,000 synthesized | 18,727 synthesized, 23,173 placed | *Top placement* |
+| mutants, slice draw | 26 of 30 and 14 of 20 control | 30 of 30 and 19 of 20 | `make ci` |
+| mutants, top draw | 26 of 30 and 14 of 20 control | 23 of 30 and 12 of 20 before the last directed cases were added | `make ci` trial |
+| sign-off | SIGNOFF PASS at both levels | not passed; open items in `signoff/pending` | |
 
-The slice is about three times the specification's cell estimate. The 512-bit completion datapath needs a receive queue, four stage registers, the realign carry, the release queue and an output skid register, which with the windows and the non-posted queue come to about 21,900 flops. The synthesized count stays under sign-off's ceiling of 1.5 times the planned 56,000 cells.
+The slice is about three times the specification's cell estimate. The 512-bit completion datapath needs a receive queue, four stage registers, the realign carry, the release queue and an output skid register, which with the windows and the non-posted queue come to about 21,900 flops. The synthesized count stays under sign-off's ceiling of 1.5 times the planned 56,000 cells. The specification asks for the window count between 12 and 24 that comes nearest 28,000 placed cells, which would be 12; we kept 16, because each window moves only about 750 cells and 12 would leave the slice near 86,000.
+
+The project's own checks pass on the placed design: the scan shift through all 24 chains of the slice and all 102 chains of the top, the four-state reset check of every control output on the RTL and on the placed netlists, and the Vt mix. Each has bad inputs in `tests/cases/` that it fails on.
 
 ### Open
 
 - The completion beat rate is 982 permille with split reads answered out of order: a buffer write can leave an output cycle empty that a drained beat does not fill in time.
-- Clock trees, routing, GDS, the slice's final timing views and the full sign-off at both levels.
-- The project's own sign-off scripts (scan shift through every chain, the four-state reset check, flat timing, IR drop of both levels added) and coverage in CI.
+- The top's mutant draw, which spans the slices' modules, was below its bars in the CI trial before the last directed cases were added.
+- Clock trees, routing and GDS are a trial outside the committed flow. The first full sign-off of the routed slice failed on hold at the fabric completion inputs, 185 ports with no buffer, nets of the spare tie cells without parasitics, and a name clash that stopped the netlist-based checks (since mended in the flow).
+- The top has not been routed, and the IR drop of either level and flat timing across the hierarchy have not been run.
 - RTL freeze has not been declared.
 
 ## Building
