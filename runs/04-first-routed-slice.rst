@@ -1,7 +1,7 @@
 First routed slice
 ==================
 
-A trial of the stages after placement took the placed slice of commit 112a6ba through the clock tree, global and detailed routing, fill and GDS. The stage scripts of this trial are not yet part of the committed flow, so the figures below cannot yet be rebuilt by make.
+A trial of the stages after placement took the placed slice of commit 112a6ba through the clock tree, global and detailed routing, fill and GDS. The stage scripts were committed after this run and changed while they were being committed, so make may not rebuild exactly these figures.
 
 .. list-table::
    :header-rows: 1

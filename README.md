@@ -8,7 +8,7 @@ The placed slice (245.8 x 189.5 um, made by `make pictures`): the two merge-buff
 
 ## Status
 
-The RTL, testbench, models, constraints and the layout flow through placement are in place at both levels, at full size, and CI runs them. A first clock tree, routing and GDS of the slice exist as a trial that is not yet part of the committed flow, and one full sign-off run was made on it. Nothing is signed off. Figures come from commit dbcc74e unless a row says otherwise.
+The RTL, testbench, models, constraints and the layout flow through placement are in place at both levels, at full size, and CI runs them. The stages after placement (clock tree, routing, fill, GDS) are committed as a trial outside CI. They took the slice to GDS once, and one full sign-off run was made on that layout. Nothing is signed off. Figures come from commit dbcc74e unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,7 +26,7 @@ The RTL, testbench, models, constraints and the layout flow through placement ar
 | slice size | about 28,000 cells; sign-off allows 84,000 synthesized | 82,122 synthesized, 89,239 placed | *First synthesis of the slice*, *Slice placement* |
 | top size | about 10,000 cells; sign-off allows 30,000 synthesized | 18,727 synthesized, 23,173 placed | *Top placement* |
 | mutants, slice draw | 26 of 30 and 14 of 20 control | 30 of 30 and 19 of 20 | `make ci` |
-| mutants, top draw | 26 of 30 and 14 of 20 control | 23 of 30 and 12 of 20 before the last directed cases were added | `make ci` trial |
+| mutants, top draw | 26 of 30 and 14 of 20 control | 23 of 30 and 12 of 20, missed | `make ci` trial at commit dbcc74e |
 | sign-off | SIGNOFF PASS at both levels | not passed; open items in `signoff/pending` | |
 
 The slice is about three times the specification's cell estimate. The 512-bit completion datapath needs a receive queue, four stage registers, the realign carry, the release queue and an output skid register, which with the windows and the non-posted queue come to about 21,900 flops. The synthesized count stays under sign-off's ceiling of 1.5 times the planned 56,000 cells. The specification asks for the window count between 12 and 24 that comes nearest 28,000 placed cells, which would be 12; we kept 16, because each window moves only about 750 cells and 12 would leave the slice near 86,000.
@@ -36,8 +36,8 @@ The project's own checks pass on the placed design: the scan shift through all 2
 ### Open
 
 - The completion beat rate is 982 permille with split reads answered out of order: a buffer write can leave an output cycle empty that a drained beat does not fill in time.
-- The top's mutant draw, which spans the slices' modules, was below its bars in the CI trial before the last directed cases were added.
-- Clock trees, routing and GDS are a trial outside the committed flow. The first full sign-off of the routed slice failed on hold at the fabric completion inputs, 185 ports with no buffer, nets of the spare tie cells without parasitics, and a name clash that stopped the netlist-based checks (since mended in the flow).
+- The top's mutant draw, which spans the slices' modules, is below its bars: 14 survivors need better tests.
+- The stages after placement are not in CI and have not yet been run from a clean checkout. The first full sign-off of the routed slice failed on hold at the fabric completion inputs, 185 ports with no buffer, nets of the spare tie cells without parasitics, and a name clash that stopped the netlist-based checks (since mended in the flow).
 - The top has not been routed, and the IR drop of either level and flat timing across the hierarchy have not been run.
 - RTL freeze has not been declared.
 
