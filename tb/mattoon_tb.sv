@@ -192,7 +192,7 @@ module mattoon_tb;
     if (cycle > watchdog)
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog));
 
-  // HELPERS
+  // UTILITY TASKS
   string test_name;
   int seed;
   longint unsigned state;
