@@ -49,3 +49,37 @@ Setup passed in both modes at every corner. The causes, and what followed:
 - Hold at FF on the fabric completion data inputs misses by up to 9.6 ps, which is the hold margin left out at the ports. Not yet mended.
 
 The routing, clocks, record and remaining checks were still running when this record was written, so they are not reported here.
+
+Later runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - DRC
+     - cells
+   * - slice, macros stacked 0.096 um apart, 10 ps hold margin
+     - final
+     - +32.5
+     - +1.1
+     - 2, on one net
+     - 98,815
+   * - slice, ``make final-slice`` from the committed scripts
+     - final, past the DRC gate only by hand
+     - +22.4
+     - -3.2 (sign-off -9.7, 51 endpoints)
+     - 4
+     - 96,981
+   * - top, ``make final-top`` on the routed slice's views
+     - GDS, past the DRC gate only by hand
+     - -84.6
+     - -41.8 (SS -43.1)
+     - 4, and 220 supply markers the router does not count
+     - 39,944
+
+The remaining markers come from abutting macros: each upper merge-buffer macro's ``rd_out[0]`` pin sits 0.048 um from the lower macro's M4 obstruction, where wide metal needs 0.072 um, and two tracker macros abut at the top. One tag-table regfile pin is reached from M5 over the macro in every run. At the top, the relay registers leave their channel fences at the scan swap (633 fenced at floorplan, 18 after placement), spread up to 300 um along the port bands and take the latest clock, which causes most of the top's misses.
+

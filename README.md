@@ -38,7 +38,8 @@ The project's own checks pass on the placed design: the scan shift through all 2
 - The completion beat rate is 982 permille with split reads answered out of order: a buffer write can leave an output cycle empty that a drained beat does not fill in time.
 - The top's mutant draw, which spans the slices' modules, is below its bars: 14 survivors need better tests.
 - The stages after placement are not in CI and have not yet been run from a clean checkout. The first full sign-off of the routed slice failed on hold at the fabric completion inputs, 185 ports with no buffer, nets of the spare tie cells without parasitics, and a name clash that stopped the netlist-based checks (since mended in the flow).
-- A trial also routed the top on the routed slice's views, with 39,190 cells, but missed setup by 14.7 ps at SS and hold by 172 ps at SS and 119 ps at FF, in the flow's own report. It has had no sign-off run. The IR drop of either level and flat timing across the hierarchy have not been run.
+- A trial also routed the top on the routed slice's views (`make final-top`, 39,944 cells). It missed setup by 84.6 ps and hold by 43 ps at SS and 42 ps at FF in the flow's own report, mostly because the relay registers lost their channel fences at the scan swap and spread along the port bands. It has had no sign-off run. The IR drop of either level and flat timing across the hierarchy have not been run.
+- Detailed routing still leaves DRC markers at both levels (4 in the slice, 4 at the top plus 220 supply markers the router does not count), from abutting macros and one tag-table pin. The route stage then stops, so `make final-slice` and `make final-top` do not yet finish without help.
 - RTL freeze has not been declared.
 
 ## Building
