@@ -33,24 +33,31 @@ foreach lef $block_lefs {
 
 # LIBERTY
 # Library files carry their own release dates, so the names are built group by group.
+# The memories have a typical view only, used at every corner.
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+
+proc corner_libraries {corner} {
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    dict for {group date} $::library_dates {
+      set stem [file join $::platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}]
+      set found [glob -nocomplain $stem.lib $stem.lib.gz]
+      if {[llength $found] != 1} {
+        error "no single Liberty file for $stem"
+      }
+      lappend files [lindex $found 0]
+    }
+  }
+  foreach macro $::macro_cells {
+    lappend files [file join $::platform_dir lib NLDM $macro.lib]
+  }
+  return [concat $files [dict get $::block_libs $corner]]
+}
+
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 if {[info exists lef_only]} {
   return
 }
-set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach vt {LVT RVT SLVT} {
-  dict for {group date} $library_dates {
-    set stem [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}]
-    set found [glob -nocomplain $stem.lib $stem.lib.gz]
-    if {[llength $found] != 1} {
-      error "no single Liberty file for $stem"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro $macro_cells {
-  read_liberty [file join $platform_dir lib NLDM $macro.lib]
-}
-foreach lib [dict get $block_libs $corner] {
-  read_liberty $lib
+foreach file [corner_libraries $corner] {
+  read_liberty $file
 }
