@@ -56,11 +56,19 @@ set_load 10 [all_outputs]
 
 set core [at_mean_arrival clk_core]
 
+# Layout only: inputs are repaired for 20 ps more hold than sign-off asks. The flow extracts once
+# for both corners and the first routed slice then missed 10 ps at the fast corner on its inputs.
+if {$mode eq "flow"} {
+  set input_hold -20
+} else {
+  set input_hold 0
+}
+
 # SOUTH: REQUEST HEADERS AND PORT COMPLETIONS
 set port_in [get_ports {req_valid req_hdr* cpl_ready}]
 set port_out [get_ports {req_ready req_np_ready cpl_valid cpl_hdr* cpl_data* cpl_dw_en* cpl_sop cpl_eop}]
 set_input_delay {*}$core -max 450 $port_in
-set_input_delay {*}$core -min 0 $port_in
+set_input_delay {*}$core -min $input_hold $port_in
 set_output_delay {*}$core -max 450 $port_out
 set_output_delay {*}$core -min 0 $port_out
 
@@ -68,7 +76,7 @@ set_output_delay {*}$core -min 0 $port_out
 set fabric_in [get_ports {fab_req_credit fab_req_np_credit fab_cpl_valid fab_cpl_hdr* fab_cpl_data*}]
 set fabric_out [get_ports {fab_req_valid fab_req_hdr* fab_link_ready fab_cpl_credit}]
 set_input_delay {*}$core -max 550 $fabric_in
-set_input_delay {*}$core -min 0 $fabric_in
+set_input_delay {*}$core -min $input_hold $fabric_in
 set_output_delay {*}$core -max 600 $fabric_out
 set_output_delay {*}$core -min 0 $fabric_out
 
@@ -76,7 +84,7 @@ set_output_delay {*}$core -min 0 $fabric_out
 set top_in [get_ports {cfg_wr_valid cfg_wr_addr* cfg_wr_data* cfg_rd_valid cfg_rd_slice* cfg_rd_addr* tmo_valid tmo_kind tmo_tag* tmo_gen slice_id*}]
 set top_out [get_ports {cfg_wr_done cfg_rd_done cfg_rd_data* tag_alloc_valid tag_alloc_tag* tag_alloc_gen tag_rel_valid tag_rel_tag* tag_rel_gen}]
 set_input_delay {*}$core -max 500 $top_in
-set_input_delay {*}$core -min 0 $top_in
+set_input_delay {*}$core -min $input_hold $top_in
 set_output_delay {*}$core -max 500 $top_out
 set_output_delay {*}$core -min 0 $top_out
 
@@ -89,12 +97,12 @@ if {$mode eq "shift"} {
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 set_input_delay {*}$core -max $scan_budget $scan_in
-set_input_delay {*}$core -min 0 $scan_in
+set_input_delay {*}$core -min $input_hold $scan_in
 set_output_delay {*}$core -max $scan_budget $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 500 [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$core -min $input_hold [get_ports scan_en]
   # Layout only: scan_en and the scan ports change at the shift clock. Sign-off times them at
   # 10 ns in shift mode and holds them still in func mode, so the flow keeps their hold checks
   # and drops the 1 GHz setup.

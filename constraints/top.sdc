@@ -68,11 +68,19 @@ set_load 10 [all_outputs]
 
 set core [at_mean_arrival clk_core]
 
+# Layout only: inputs are repaired for 20 ps more hold than sign-off asks. The flow extracts once
+# for both corners and the first routed slice then missed 10 ps at the fast corner on its inputs.
+if {$mode eq "flow"} {
+  set input_hold -20
+} else {
+  set input_hold 0
+}
+
 # SOUTH: REQUEST HEADERS AND PORT COMPLETIONS
 set port_in [get_ports {req?_valid req?_hdr* cpl?_ready}]
 set port_out [get_ports {req?_ready req?_np_ready cpl?_valid cpl?_hdr* cpl?_data* cpl?_dw_en* cpl?_sop cpl?_eop}]
 set_input_delay {*}$core -max 400 $port_in
-set_input_delay {*}$core -min 0 $port_in
+set_input_delay {*}$core -min $input_hold $port_in
 set_output_delay {*}$core -max 400 $port_out
 set_output_delay {*}$core -min 0 $port_out
 
@@ -80,7 +88,7 @@ set_output_delay {*}$core -min 0 $port_out
 set fabric_in [get_ports {fab_req?_credit fab_req?_np_credit fab_cpl?_valid fab_cpl?_hdr* fab_cpl?_data*}]
 set fabric_out [get_ports {fab_req?_valid fab_req?_hdr* fab_link?_ready fab_cpl?_credit}]
 set_input_delay {*}$core -max 500 $fabric_in
-set_input_delay {*}$core -min 0 $fabric_in
+set_input_delay {*}$core -min $input_hold $fabric_in
 set_output_delay {*}$core -max 550 $fabric_out
 set_output_delay {*}$core -min 0 $fabric_out
 
@@ -88,7 +96,7 @@ set_output_delay {*}$core -min 0 $fabric_out
 set config_in [get_ports {cfg_in_valid cfg_in_data* cfg_out_ready}]
 set config_out [get_ports {cfg_in_ready cfg_out_valid cfg_out_data*}]
 set_input_delay {*}$core -max 350 $config_in
-set_input_delay {*}$core -min 0 $config_in
+set_input_delay {*}$core -min $input_hold $config_in
 set_output_delay {*}$core -max 350 $config_out
 set_output_delay {*}$core -min 0 $config_out
 
@@ -102,12 +110,12 @@ if {$mode eq "shift"} {
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 set_input_delay {*}$core -max $scan_budget $scan_in
-set_input_delay {*}$core -min 0 $scan_in
+set_input_delay {*}$core -min $input_hold $scan_in
 set_output_delay {*}$core -max $scan_budget $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 250 [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$core -min $input_hold [get_ports scan_en]
   # Layout only: scan_en and the scan ports change at the shift clock. Sign-off times them at
   # 10 ns in shift mode and holds them still in func mode, so the flow keeps their hold checks
   # and drops the 1 GHz setup.

@@ -20,6 +20,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # builder takes that buffer for one more sink of the register tree and
 # balances the memory with the registers.
 set memories 0
+set pin_halo [expr {[info exists macro_pin_halo] ? $macro_pin_halo : $macro_halo}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_cells} {
     continue
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
 
   # beside the pins, clear of the macro's halo
   set macro_box [$inst getBBox]
-  set clearance [dbu [expr {$macro_halo + $site_width}]]
+  set clearance [dbu [expr {$pin_halo + $site_width}]]
   if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
     set x [expr {[$macro_box xMin] - $clearance - [[$buffer getMaster] getWidth]}]
   } else {
@@ -126,7 +127,14 @@ foreach chain $chains {
   }
 
   # Repeaters that fed a scan input may be left with no load; they go below.
+  # The chain starts behind the port's own buffer.
   set previous [port_net "scan_in\[$index\]"]
+  foreach iterm [$previous getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && [is_repeater $inst]} {
+      set previous [[$inst getFirstOutput] getNet]
+    }
+  }
   foreach inst $flops {
     set scan_input [$inst findITerm SI]
     set old [$scan_input getNet]
@@ -147,8 +155,12 @@ foreach chain $chains {
   if {$old ne "NULL" && [set driver [$old getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
     lappend loose [[$driver getInst] getName]
   }
+  # the port buffer is kept untouched by repair, not by this edit
+  set kept [$out_buffer isDoNotTouch]
+  $out_buffer setDoNotTouch 0
   $buffer_input disconnect
   $buffer_input connect $previous
+  $out_buffer setDoNotTouch $kept
 
   puts $handle "chain $index clock $root length [llength $flops]"
   foreach inst $flops {
@@ -163,7 +175,7 @@ set loose [lsort -unique $loose]
 while {[llength $loose] > 0} {
   set inst [$block findInst [lindex $loose 0]]
   set loose [lrange $loose 1 end]
-  if {$inst eq "NULL"} {
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
     continue
   }
   set output [$inst getFirstOutput]

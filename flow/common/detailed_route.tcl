@@ -56,6 +56,30 @@ proc nets_near {box reach} {
   return $nets
 }
 
+# PIN ACCESS
+# The router reached a tag-table pin from M5 over the macro, and the via's M4
+# enclosure came too close to the macro's own supply shape in every run. M5
+# is blocked over the pin edge of such macros while routing, so that their pins
+# are reached on M4 from the side. The blockages are removed before the save.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_edge_blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $pin_edge_m5_cells} {
+    continue
+  }
+  set box [$inst getBBox]
+  set depth [dbu $pin_edge_depth]
+  if {[macro_pin_side $inst] eq "west"} {
+    set x0 [$box xMin]
+    set x1 [expr {[$box xMin] + $depth}]
+  } else {
+    set x0 [expr {[$box xMax] - $depth}]
+    set x1 [$box xMax]
+  }
+  lappend pin_edge_blocks [odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]]
+}
+puts "M5 blocked over the pin edges of [llength $pin_edge_blocks] macros"
+
 # ROUTE
 set drc_report [file join $reports_dir 11_route_drc.rpt]
 set route_options [list -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
@@ -89,6 +113,10 @@ for {set round 1} {[llength $markers] > 0 && $round <= $route_repair_rounds} {in
   }
   detailed_route {*}$route_options
   set markers [route_markers $drc_report]
+}
+
+foreach obstruction $pin_edge_blocks {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # The database is saved under the stage's name only with no violation left.

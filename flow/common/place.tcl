@@ -11,6 +11,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # otherwise merges its branches into nets of several dozen loads.
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
+
+# Every port that switches gets a buffer of its own next to its pin, so that
+# the block's pins see one known load and one known driver. Setup repair
+# takes out buffers that it finds of no use, port buffers too, so these are
+# kept untouched from here on.
+buffer_ports -inputs -outputs
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers kept untouched: $port_buffers"
 repair_design
 detailed_placement
 estimate_parasitics -placement

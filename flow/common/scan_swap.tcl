@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set pins [dict create]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
@@ -31,10 +32,18 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan_name] $name]
 
+  # A new instance belongs to no group, so a fenced flop is put back in its fence.
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
+
   lassign [cell_family $master_name] family
   if {$family in $scan_inverted_inputs} {
     # Q-output flop: the inverter at D makes QN carry the old Q
     set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_cell] "${name}_scan_inv"]
+    if {$group ne "NULL"} {
+      $group addInst $inverter
+    }
     set inverted_net [new_net "${name}_scan_d"]
     [$inverter findITerm A] connect [dict get $pins D]
     [$inverter findITerm Y] connect $inverted_net
@@ -51,6 +60,9 @@ foreach inst [$block getInsts] {
 }
 connect_supplies
 puts "scan flops: $swapped swapped, $inverted of them behind an inverter at D"
+foreach group [$block getGroups] {
+  puts "group [$group getName]: [llength [$group getInsts]] cells"
+}
 
 # Registers without a scan twin (the reset synchronizers) stay out of the chains.
 set handle [open [file join $reports_dir scan_left_out.txt] w]

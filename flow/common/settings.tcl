@@ -55,6 +55,8 @@ set setup_margin 0
 set layer_adjustments {M2-M3 0.3 M4-M7 0.2}
 
 # DETAILED ROUTE
+set pin_edge_m5_cells {}                  ;# macros whose pin edge is kept free of M5 while routing
+set pin_edge_depth 0.6
 set route_repair_rounds 3
 set route_repair_reach 1.0               ;# um round a marker whose nets are routed again
 

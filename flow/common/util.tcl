@@ -143,12 +143,37 @@ proc put_macro {inst x y orient {abut 0}} {
   $inst setPlacementStatus FIRM
 }
 
+# The side, west or east, on which a macro's signal pins lie.
+proc macro_pin_side {inst} {
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      incr pin_x [[$iterm getBBox] xCenter]
+      incr pins
+    }
+  }
+  if {$pins == 0} {
+    error "macro [$inst getName] has no signal pins"
+  }
+  return [expr {$pin_x / $pins < [[$inst getBBox] xCenter] ? "west" : "east"}]
+}
+
+# The edge that carries a macro's pins may get a wider halo, macro_pin_halo,
+# so that its pins can be reached from M2 to M4 between the cells.
 proc add_macro_halos {} {
   set halo [dbu $::macro_halo]
+  set pin_halo $halo
+  if {[info exists ::macro_pin_halo]} {
+    set pin_halo [dbu $::macro_pin_halo]
+  }
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      odb::dbBox_create $inst [expr {-$halo}] [expr {-$halo}] $halo $halo
+    if {![[$inst getMaster] isBlock]} {
+      continue
     }
+    lassign [list $halo $halo $halo $halo] west south east north
+    set [macro_pin_side $inst] $pin_halo
+    odb::dbBox_create $inst [expr {-$west}] [expr {-$south}] $east $north
   }
 }
 
@@ -193,7 +218,7 @@ proc macro_height {inst} {
 }
 
 # Outlines of the macros, with macros that abut edge to edge in a column or a
-# row joined into one box.
+# row, or stand less than 0.1 um apart, joined into one box.
 proc macro_stacks {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -209,8 +234,8 @@ proc macro_stacks {} {
       for {set j 0} {$j < [llength $boxes] && !$joined} {incr j} {
         lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
         lassign [lindex $boxes $j] bx0 by0 bx1 by1
-        set column [expr {$i != $j && abs($ax0 - $bx0) < 0.06 && abs($ax1 - $bx1) < 0.06 && abs($ay1 - $by0) < 0.06}]
-        set row [expr {$i != $j && abs($ay0 - $by0) < 0.06 && abs($ay1 - $by1) < 0.06 && abs($ax1 - $bx0) < 0.06}]
+        set column [expr {$i != $j && abs($ax0 - $bx0) < 0.06 && abs($ax1 - $bx1) < 0.06 && abs($ay1 - $by0) < 0.1}]
+        set row [expr {$i != $j && abs($ay0 - $by0) < 0.06 && abs($ay1 - $by1) < 0.06 && abs($ax1 - $bx0) < 0.1}]
         if {$column || $row} {
           set union [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
           set boxes [lreplace $boxes [expr {max($i, $j)}] [expr {max($i, $j)}]]

@@ -33,12 +33,16 @@ set bank_lists [lsort -command {apply {{a b} {compare_names [lindex $a 0] [linde
 
 set macro_west [expr {$core_margin + $west_band}]
 set macro_south [expr {$core_margin + $south_band}]
+# The upper macro of a column stands two steps clear of the lower one: abutting,
+# its lowest pin lies 0.048 um from the lower macro's M4 obstruction, where
+# wide metal needs 0.072 um.
+set stack_gap [expr {2 * $macro_y_pitch}]
 lassign [lindex $bank_lists 0] lower upper
 put_macro $lower $macro_west $macro_south MY
-put_macro $upper $macro_west [microns [[$lower getBBox] yMax]] MY 1
+put_macro $upper $macro_west [expr {[microns [[$lower getBBox] yMax]] + $stack_gap}] MY
 lassign [lindex $bank_lists 1] lower upper
 put_macro $lower [expr {$core_ux - [macro_width $lower]}] $macro_south R0
-put_macro $upper [expr {$core_ux - [macro_width $upper]}] [microns [[$lower getBBox] yMax]] R0 1
+put_macro $upper [expr {$core_ux - [macro_width $upper]}] [expr {[microns [[$lower getBBox] yMax]] + $stack_gap}] R0
 set column_top [microns [[$upper getBBox] yMax]]
 
 # TAG TABLE AND PARENT STATE

@@ -10,6 +10,7 @@ set south_band 10.8                       ;# port registers south of the merge b
 set parent_offset 6.0                     ;# parent-state macro, east of the middle
 set macro_y_pitch 0.048
 set macro_halo 1.08
+set macro_pin_halo 2.16                   ;# a 128-pin edge needs room to fan out
 set channel_limit 25.0
 set mouth_depth 4.0
 set spare_area_size {16.2 5.4}
@@ -45,6 +46,7 @@ set spare_flops 8
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
+set pin_edge_m5_cells {fakeregfile_128x64 fakeregfile_64x64}
 
 # CLOCK TREE AND REPAIR
 set hold_margin 10                        ;# ps, for the change from estimated to extracted wires

@@ -23,7 +23,7 @@ set rows [expr {int(ceil($slice_height / $row_height - 1e-6))}]
 set port_band [expr {$port_band_rows * $row_height}]
 set core_height [expr {$rows * $row_height + 2 * $port_band}]
 set west_width [expr {($cell_area + $own_macro_area) * 100.0 / $core_utilization / $core_height}]
-set tracker_span [expr {$west_band + 4 * $tracker_width + 2 * $tracker_pin_gap + 2 * $macro_halo}]
+set tracker_span [expr {$west_band + 4 * $tracker_width + 2 * $tracker_pin_gap + $tracker_back_gap + 2 * $macro_halo}]
 set west_width [expr {max($west_width, $tracker_span)}]
 set slice_pitch [expr {floor(($slice_width + $slice_channel) / $slice_x_pitch) * $slice_x_pitch}]
 set first_slice [expr {ceil(($core_margin + $west_width) / $slice_x_pitch) * $slice_x_pitch}]
@@ -44,14 +44,16 @@ foreach inst $slice_insts {
 }
 
 # Two facing pairs of tracker macros on the south edge, pins towards each
-# other, the configuration registers in the band to their west.
+# other, the configuration registers in the band to their west. The pairs
+# stand back to back a little apart, since the obstructions of abutting
+# macros break the spacing rules.
 lassign $tracker_macros first second third fourth
 set x [expr {$core_margin + $west_band}]
 put_macro $first $x $core_margin MY
 set x [expr {$x + $tracker_width + $tracker_pin_gap}]
 put_macro $second $x $core_margin R0
-set x [expr {$x + $tracker_width}]
-put_macro $third $x $core_margin MY 1
+set x [expr {$x + $tracker_width + $tracker_back_gap}]
+put_macro $third $x $core_margin MY
 set x [expr {$x + $tracker_width + $tracker_pin_gap}]
 put_macro $fourth $x $core_margin R0
 

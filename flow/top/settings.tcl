@@ -14,6 +14,7 @@ set port_band_rows 8                      ;# 2.16 um, a whole number of M2 and M
 set slice_channel 12.0                    ;# at most, between neighbouring slices
 set west_band 8.1                         ;# configuration registers west of the tracker macros
 set tracker_pin_gap 8.1                   ;# between the pin edges of a facing macro pair
+set tracker_back_gap 0.216                ;# between the backs of the two pairs
 set slice_x_pitch 0.432                   ;# site and M5 track steps both divide it
 set macro_y_pitch 0.048
 set macro_halo 1.08
@@ -42,4 +43,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # CLOCK TREE AND REPAIR
+# Over the slices the top's wires can take only M6 and M7, so its clock is
+# estimated on M6. On M5 the estimate put the registers' mean arrival 40 ps
+# later than extraction did at the fast corner, and hold repair padded the
+# slices' outputs for it.
+set clock_wire_layer M6
 set hold_margin 10                        ;# ps
