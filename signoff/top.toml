@@ -1,4 +1,4 @@
-include = "signoff/top.limits.toml"
+include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design = "designs/top.json"
 
 [files]
