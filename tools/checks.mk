@@ -7,17 +7,20 @@ CHECK_THREADS := 4
 CHECK_SIM = $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify
 
 # SCAN SHIFT
-# The netlists and DEFs are the placed ones until the routed ones exist. The
+# CI runs them on the placed netlists and DEFs; the full sign-off passes the
+# routed ones, whose chains the clock-tree stage reordered by leaf. The
 # netlists run with the kit's cell models and our macro models. At the top
 # each slice is its own netlist, and its chains join the top's at the indices
 # that the interface gives.
 CHECK_SLICE_NETLIST ?= $(SLICE_LAYOUT)/8_place.v
+CHECK_SLICE_CHAINS ?= $(SLICE_LAYOUT)/7_spares.chains
 CHECK_TOP_NETLIST ?= $(TOP_LAYOUT)/8_place.v
+CHECK_TOP_CHAINS ?= $(TOP_LAYOUT)/6_scan_stitch.chains
 SCAN_MODELS = $(SIM_CELLS) $(wildcard rtl/macros/*.sv)
-scan_slice_inputs = -netlist $(CHECK_SLICE_NETLIST) -chains $(SLICE_LAYOUT)/7_spares.chains
-scan_top_inputs = -netlist $(CHECK_TOP_NETLIST) -chains $(TOP_LAYOUT)/6_scan_stitch.chains \
+scan_slice_inputs = -netlist $(CHECK_SLICE_NETLIST) -chains $(CHECK_SLICE_CHAINS)
+scan_top_inputs = -netlist $(CHECK_TOP_NETLIST) -chains $(CHECK_TOP_CHAINS) \
   -blocks "u_slice0 6 u_slice1 30 u_slice2 54 u_slice3 78" \
-  -block_netlist $(CHECK_SLICE_NETLIST) -block_chains $(SLICE_LAYOUT)/7_spares.chains
+  -block_netlist $(CHECK_SLICE_NETLIST) -block_chains $(CHECK_SLICE_CHAINS)
 
 # $(call scan_shift,level,work folder,further options)
 scan_shift = $(TCLSH) scripts/scan_shift.tcl $(scan_$(1)_inputs) -work $(2) -bench tests/scan_shift_tb.sv \

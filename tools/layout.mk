@@ -223,3 +223,13 @@ $(TOP_FINAL)/mattoon_p2p.gds: $(TOP_FINAL)/mattoon_p2p.def $(SLICE_FINAL)/mattoo
 .PHONY: final-slice final-top
 final-slice: $(SLICE_FINAL)/mattoon_slice.gds $(SLICE_VIEWS)
 final-top: $(TOP_FINAL)/mattoon_p2p.gds
+
+# SUPPLY BUMPS
+# The top's IR-drop analysis feeds at its bumps. Their feed points are written
+# from the routed top's grid into a file that the sign-off configuration
+# includes, and committed; rerun after a change of the top's grid or size.
+.PHONY: bumps
+bumps: $(TOP_FINAL_LAYOUT)/3_pdn.odb $(SLICE_FINAL)/mattoon_slice.def
+	BUMP_DB=$< BUMP_SLICE_DEF=$(SLICE_FINAL)/mattoon_slice.def BUMP_OUTPUT=signoff/top_bumps.toml \
+	  $(LAYPNR) -threads 1 -exit flow/top/bumps.tcl > $(TOP_FINAL_LAYOUT)/logs/bumps.log 2>&1 || { tail -20 $(TOP_FINAL_LAYOUT)/logs/bumps.log; exit 1; }
+	tail -1 $(TOP_FINAL_LAYOUT)/logs/bumps.log
