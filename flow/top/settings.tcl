@@ -43,9 +43,4 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # CLOCK TREE AND REPAIR
-# Over the slices the top's wires can take only M6 and M7, so its clock is
-# estimated on M6. On M5 the estimate put the registers' mean arrival 40 ps
-# later than extraction did at the fast corner, and hold repair padded the
-# slices' outputs for it.
-set clock_wire_layer M6
 set hold_margin 10                        ;# ps
