@@ -5,7 +5,7 @@ source [file join $flow_dir common corners.tcl]
 source [file join $flow_dir common stages.tcl]
 
 set clock_tree_built 1
-open_stage 11_detailed_route
+open_stage 11_route_repair
 
 # CHECK AND REPAIR
 # The library has no diode cell, so a net that breaks a rule is mended with

@@ -5,6 +5,18 @@ proc open_stage {name} {
   source $::rc_script
 }
 
+# TOOL HOOKS
+# A step that needs a command of the layout tool's own, beyond OpenROAD's,
+# sources the file that the environment variable HOOK_NAME names, if any.
+proc stage_hook {name} {
+  set variable HOOK_[string toupper $name]
+  if {![info exists ::env($variable)]} {
+    return 0
+  }
+  uplevel #0 [list source $::env($variable)]
+  return 1
+}
+
 proc save_stage {name {with_def 0}} {
   write_db [file join $::results_dir $name.odb]
   if {$with_def} {
