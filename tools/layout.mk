@@ -12,14 +12,15 @@ TOP_NETLIST := build/top/synth/mattoon_p2p.v
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 SLICE_FLOW := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl) flow/slice/pin_order.txt
-TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl) flow/top/pin_order.txt
+TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl) flow/top/pin_order.txt $(wildcard tools/hooks/*.tcl)
 
 slice_layout_env = LEVEL=slice DESIGN_NAME=mattoon_slice NETLIST=$(SLICE_NETLIST) \
   SDC_FILE=constraints/slice.sdc RESULTS_DIR=$(SLICE_LAYOUT) REPORTS_DIR=$(SLICE_LAYOUT)/reports \
   NUM_CORES=$(LAYOUT_THREADS)
 top_layout_env = LEVEL=top DESIGN_NAME=mattoon_p2p NETLIST=$(TOP_NETLIST) \
   SDC_FILE=constraints/top.sdc RESULTS_DIR=$(TOP_LAYOUT) REPORTS_DIR=$(TOP_LAYOUT)/reports \
-  NUM_CORES=$(LAYOUT_THREADS) SLICE_CELL=mattoon_slice SLICE_ABSTRACT_DIR=$(SLICE_LAYOUT)
+  NUM_CORES=$(LAYOUT_THREADS) SLICE_CELL=mattoon_slice SLICE_ABSTRACT_DIR=$(SLICE_LAYOUT) \
+  HOOK_ROUTE_REPAIR=tools/hooks/route_repair.tcl
 
 # $(call run_stage,level,script): the log keeps the whole session, the
 # console its last lines when it fails.
@@ -161,7 +162,9 @@ $(SLICE_LAYOUT)/10_global_route.odb: $(SLICE_LAYOUT)/9_cts.odb
 	$(call run_stage,slice_final,global_route)
 $(SLICE_LAYOUT)/11_detailed_route.odb: $(SLICE_LAYOUT)/10_global_route.odb
 	$(call run_stage,slice_final,detailed_route)
-$(SLICE_LAYOUT)/12_antenna.odb: $(SLICE_LAYOUT)/11_detailed_route.odb
+$(SLICE_LAYOUT)/11_route_repair.odb: $(SLICE_LAYOUT)/11_detailed_route.odb
+	$(call run_stage,slice_final,route_repair)
+$(SLICE_LAYOUT)/12_antenna.odb: $(SLICE_LAYOUT)/11_route_repair.odb
 	$(call run_stage,slice_final,antenna)
 $(SLICE_LAYOUT)/13_fill.odb: $(SLICE_LAYOUT)/12_antenna.odb
 	$(call run_stage,slice_final,fill)
@@ -210,7 +213,9 @@ $(TOP_FINAL_LAYOUT)/10_global_route.odb: $(TOP_FINAL_LAYOUT)/9_cts.odb
 	$(call run_stage,top_final,global_route)
 $(TOP_FINAL_LAYOUT)/11_detailed_route.odb: $(TOP_FINAL_LAYOUT)/10_global_route.odb
 	$(call run_stage,top_final,detailed_route)
-$(TOP_FINAL_LAYOUT)/12_antenna.odb: $(TOP_FINAL_LAYOUT)/11_detailed_route.odb
+$(TOP_FINAL_LAYOUT)/11_route_repair.odb: $(TOP_FINAL_LAYOUT)/11_detailed_route.odb
+	$(call run_stage,top_final,route_repair)
+$(TOP_FINAL_LAYOUT)/12_antenna.odb: $(TOP_FINAL_LAYOUT)/11_route_repair.odb
 	$(call run_stage,top_final,antenna)
 $(TOP_FINAL_LAYOUT)/13_fill.odb: $(TOP_FINAL_LAYOUT)/12_antenna.odb
 	$(call run_stage,top_final,fill)
@@ -233,3 +238,17 @@ bumps: $(TOP_FINAL_LAYOUT)/3_pdn.odb $(SLICE_FINAL)/mattoon_slice.def
 	BUMP_DB=$< BUMP_SLICE_DEF=$(SLICE_FINAL)/mattoon_slice.def BUMP_OUTPUT=signoff/top_bumps.toml \
 	  $(LAYPNR) -threads 1 -exit flow/top/bumps.tcl > $(TOP_FINAL_LAYOUT)/logs/bumps.log 2>&1 || { tail -20 $(TOP_FINAL_LAYOUT)/logs/bumps.log; exit 1; }
 	tail -1 $(TOP_FINAL_LAYOUT)/logs/bumps.log
+
+# ROUTED CHECK
+# The floorplan and scan check of CI, run again on the routed DEFs of both
+# levels by the full sign-off.
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(SLICE_FINAL)/mattoon_slice.def $(TOP_FINAL)/mattoon_p2p.def
+	@status=0; \
+	$(slice_layout_env) CHECK_STAGE=placed CHECK_DEF=$(SLICE_FINAL)/mattoon_slice.def $(OPENROAD) -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(SLICE_FINAL)/check_floorplan.txt 2>&1 || status=1; \
+	grep -E '^(FAIL|NOTE)|^Error' $(SLICE_FINAL)/check_floorplan.txt; tail -1 $(SLICE_FINAL)/check_floorplan.txt; \
+	$(top_final_layout_env) CHECK_STAGE=placed CHECK_DEF=$(TOP_FINAL)/mattoon_p2p.def $(OPENROAD) -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(TOP_FINAL)/check_floorplan.txt 2>&1 || status=1; \
+	grep -E '^(FAIL|NOTE)|^Error' $(TOP_FINAL)/check_floorplan.txt; tail -1 $(TOP_FINAL)/check_floorplan.txt; \
+	exit $$status
