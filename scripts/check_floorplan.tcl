@@ -120,7 +120,7 @@ if {$level eq "slice"} {
   }
 } else {
   set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
-    [lmap inst $macros {expr {[string match *slice* [$inst getName]] ? $inst : [continue]}}]]
+    [lmap inst $macros {expr {[[$inst getMaster] getName] eq "mattoon_slice" ? $inst : [continue]}}]]
   verdict [expr {[llength $slices] == [dict get $target slices]}] slices "[llength $slices] slices in the row"
   set names [lmap inst $slices {$inst getName}]
   verdict [expr {$names eq [lsort -dictionary $names]}] slice_order "west to east: $names"
