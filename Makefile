@@ -35,10 +35,10 @@ bench:
 
 # SIGN-OFF, FUNCTION AND EARLY CHECKS
 function-slice:
-	signoff run signoff/slice.toml --only lock,design,bench,mutants
+	signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants
 
 function-top:
-	signoff run signoff/top.toml --only lock,design,bench,mutants
+	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants
 
 early-slice: $(SLICE_LAYOUT)/8_place.odb
 	signoff run signoff/slice.toml --early $(SLICE_LAYOUT)/8_place.def
@@ -62,10 +62,23 @@ ci: tools-present function-slice function-top early-slice early-top equiv-placed
   own-checks
 
 # FULL SIGN-OFF
-signoff-slice: layout-slice
+# Both levels are rebuilt to GDS and signed off, the slice first, since the
+# top takes the slice's run for its power and its levels check. The project's
+# own checks then run on the routed netlists and DEFs. Every part runs,
+# whatever the verdict of another, and the target fails if any part failed.
+ROUTED_CHECKS = CHECK_SLICE_NETLIST=$(SLICE_FINAL)/mattoon_slice.v CHECK_SLICE_CHAINS=$(SLICE_LAYOUT)/9_cts.chains \
+  CHECK_TOP_NETLIST=$(TOP_FINAL)/mattoon_p2p.v CHECK_TOP_CHAINS=$(TOP_FINAL_LAYOUT)/9_cts.chains \
+  VT_DEFS="$(SLICE_FINAL)/mattoon_slice.def $(TOP_FINAL)/mattoon_p2p.def"
+
+signoff-slice: final-slice
 	signoff run signoff/slice.toml
 
-signoff-top: layout-top
+signoff-top: final-top
 	signoff run signoff/top.toml
 
-signoff: signoff-slice signoff-top own-checks
+signoff:
+	@status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks check-floorplan-routed $(ROUTED_CHECKS) || status=1; \
+	exit $$status
