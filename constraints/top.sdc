@@ -107,12 +107,21 @@ if {$mode eq "shift"} {
 } else {
   set scan_budget 250
 }
-set scan_in [get_ports scan_in*]
-set scan_out [get_ports scan_out*]
+# Chain 5 holds the reference clock's registers and shifts on clk_ref, so its ports are timed
+# against that clock.
+set ref_scan_in [get_ports {scan_in[5]}]
+set ref_scan_out [get_ports {scan_out[5]}]
+set scan_in [lsearch -all -inline -not -exact [get_ports scan_in*] $ref_scan_in]
+set scan_out [lsearch -all -inline -not -exact [get_ports scan_out*] $ref_scan_out]
 set_input_delay {*}$core -max $scan_budget $scan_in
 set_input_delay {*}$core -min $input_hold $scan_in
 set_output_delay {*}$core -max $scan_budget $scan_out
 set_output_delay {*}$core -min 0 $scan_out
+set ref [at_mean_arrival clk_ref]
+set_input_delay {*}$ref -max $scan_budget $ref_scan_in
+set_input_delay {*}$ref -min $input_hold $ref_scan_in
+set_output_delay {*}$ref -max $scan_budget $ref_scan_out
+set_output_delay {*}$ref -min 0 $ref_scan_out
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 250 [get_ports scan_en]
   set_input_delay {*}$core -min $input_hold [get_ports scan_en]

@@ -339,7 +339,8 @@ if {$stage eq "placed"} {
         set kind [family [[$inst getMaster] getName]]
         if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $kind]} {
           lappend found [list flop $inst]
-        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $kind]} {
+        } elseif {[$iterm isInputSignal] && ([regexp {^(BUF|INV|HB)} $kind] ||
+                  ([string match scan_out_gate_* [$inst getName]] && [$iterm getMTerm] eq [[$inst findITerm A] getMTerm]))} {
           set output [[$inst getFirstOutput] getNet]
           if {$output ne "NULL"} {
             lappend nets $output

@@ -1,10 +1,13 @@
 include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design = "designs/top.json"
 
+[vars]
+final = "build/top/final"
+
 [files]
 synth = "build/top/synth/mattoon_p2p.v"
-def = "build/top/final/mattoon_p2p.def"
-gds = "build/top/final/mattoon_p2p.gds"
+def = "$final/mattoon_p2p.def"
+gds = "$final/mattoon_p2p.gds"
 
 [[mode]]
 name = "func"
@@ -75,3 +78,18 @@ reason = "asynchronous reset pins, each released through a reset synchronizer in
 scheme = "synchroniser"
 from = ["u_ref_tick.ref_toggle"]
 reason = "the reference-clock toggle is the only signal from clk_ref, taken through a two-flop synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "cpl*_hdr[56]", "cpl*_hdr[57]", "cpl*_hdr[58]", "cpl*_hdr[59]", "cpl*_hdr[60]", "cpl*_hdr[61]", "cpl*_hdr[62]", "cpl*_hdr[63]",
+  "cpl*_hdr[64]", "cpl*_hdr[65]", "cpl*_hdr[66]", "cpl*_hdr[67]", "cpl*_hdr[68]", "cpl*_hdr[69]", "cpl*_hdr[70]", "cpl*_hdr[71]",
+  "cpl*_hdr[72]", "cpl*_hdr[73]", "cpl*_hdr[74]", "cpl*_hdr[75]", "cpl*_hdr[76]", "cpl*_hdr[77]", "cpl*_hdr[78]", "cpl*_hdr[79]",
+  "cpl*_hdr[80]", "cpl*_hdr[81]", "cpl*_hdr[82]", "cpl*_hdr[83]", "cpl*_hdr[84]", "cpl*_hdr[85]", "cpl*_hdr[86]", "cpl*_hdr[87]",
+  "cpl*_hdr[88]", "cpl*_hdr[89]", "cpl*_hdr[90]", "cpl*_hdr[91]", "cpl*_hdr[92]", "cpl*_hdr[93]", "cpl*_hdr[94]", "cpl*_hdr[95]",
+  "cpl*_hdr[96]", "cpl*_hdr[97]", "cpl*_hdr[98]", "cpl*_hdr[99]", "cpl*_hdr[100]", "cpl*_hdr[101]", "cpl*_hdr[102]", "cpl*_hdr[103]",
+  "cpl*_hdr[104]", "cpl*_hdr[105]", "cpl*_hdr[106]", "cpl*_hdr[107]", "cpl*_hdr[108]", "cpl*_hdr[109]", "cpl*_hdr[110]", "cpl*_hdr[111]",
+  "cpl*_hdr[112]", "cpl*_hdr[113]", "cpl*_hdr[114]", "cpl*_hdr[115]", "cpl*_hdr[116]", "cpl*_hdr[117]", "cpl*_hdr[118]", "cpl*_hdr[119]",
+  "cpl*_hdr[120]", "cpl*_hdr[121]", "cpl*_hdr[122]", "cpl*_hdr[123]", "cpl*_hdr[124]", "cpl*_hdr[125]", "cpl*_hdr[126]", "cpl*_hdr[127]",
+]
+reason = "the reserved bits 56 to 127 of every port completion header are driven zero, as the interface specifies"

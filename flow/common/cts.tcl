@@ -100,6 +100,19 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [lindex [cell_family [[$inst getMaster] getName]] 0]]
 }
 
+# The net that an input port's own buffer drives.
+proc behind_port_buffer {port} {
+  set net [port_net $port]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && [is_repeater $inst]} {
+      return [[$inst getFirstOutput] getNet]
+    }
+  }
+  return $net
+}
+
+set main_clock clk_core
 set loose {}
 set far_before 0
 set far_after 0
@@ -128,13 +141,7 @@ foreach chain $chains {
 
   # Repeaters that fed a scan input may be left with no load; they go below.
   # The chain starts behind the port's own buffer.
-  set previous [port_net "scan_in\[$index\]"]
-  foreach iterm [$previous getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst isDoNotTouch] && [is_repeater $inst]} {
-      set previous [[$inst getFirstOutput] getNet]
-    }
-  }
+  set previous [behind_port_buffer "scan_in\[$index\]"]
   foreach inst $flops {
     set scan_input [$inst findITerm SI]
     set old [$scan_input getNet]
@@ -155,6 +162,19 @@ foreach chain $chains {
   if {$old ne "NULL" && [set driver [$old getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
     lappend loose [[$driver getInst] getName]
   }
+  # A chain of another clock than the main one ends in a gate held by
+  # scan_en. In functional mode its last register would otherwise reach a
+  # port that is timed against the main clock, unsynchronized.
+  if {$root ne $main_clock} {
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate_cell] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [behind_port_buffer scan_en]
+    set previous [new_net "scan_out_gate_${index}_net"]
+    [$gate findITerm Y] connect $previous
+    $gate setLocation [[$out_buffer getBBox] xMin] [[$out_buffer getBBox] yMin]
+    $gate setPlacementStatus PLACED
+  }
+
   # the port buffer is kept untouched by repair, not by this edit
   set kept [$out_buffer isDoNotTouch]
   $out_buffer setDoNotTouch 0

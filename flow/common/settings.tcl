@@ -26,6 +26,7 @@ set scan_equivalents {
 }
 set scan_inverted_inputs {DFFHQx4 DFFLQx4}
 set scan_chain_limit 1000
+set scan_out_gate_cell AND2x2_ASAP7_75t_L
 
 # CONSTRAINTS
 # The constraints' own mode for layout: functional, with scan_en left free so
@@ -48,6 +49,12 @@ set memory_clock_buffer BUFx12f_ASAP7_75t_L
 # Setup and hold are repaired at both corners in one session.
 set timing_corners {SS FF}
 set setup_margin 0
+
+# REPAIR AFTER ROUTING
+# Sign-off extracts the layout again, and the top's first routed repair ended
+# at exactly 0 ps and sign-off then read 15 ps less, so the last repair keeps
+# some slack in hand.
+set routed_setup_margin 20                ;# ps
 
 # GLOBAL ROUTE
 # Capacity kept back for the detailed router, more on the layers that reach
