@@ -252,3 +252,14 @@ check-floorplan-routed: $(SLICE_FINAL)/mattoon_slice.def $(TOP_FINAL)/mattoon_p2
 	  scripts/check_floorplan.tcl > $(TOP_FINAL)/check_floorplan.txt 2>&1 || status=1; \
 	grep -E '^(FAIL|NOTE)|^Error' $(TOP_FINAL)/check_floorplan.txt; tail -1 $(TOP_FINAL)/check_floorplan.txt; \
 	exit $$status
+
+# ROUTED PICTURES
+# The routed layouts with their signal and clock wires, for the README.
+.PHONY: pictures-routed
+pictures-routed: $(SLICE_FINAL)/mattoon_slice.def $(TOP_FINAL)/mattoon_p2p.def
+	$(slice_layout_env) PICTURE_WIRES=1 PICTURE_DEF=$(abspath $(SLICE_FINAL)/mattoon_slice.def) \
+	  PICTURE_PNG=$(abspath doc/images/slice_routed.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(SLICE_FINAL)/logs/picture.log 2>&1
+	$(top_final_layout_env) PICTURE_WIRES=1 PICTURE_WIDTH=1200 PICTURE_DEF=$(abspath $(TOP_FINAL)/mattoon_p2p.def) \
+	  PICTURE_PNG=$(abspath doc/images/top_routed.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(TOP_FINAL)/logs/picture.log 2>&1
