@@ -21,7 +21,7 @@ STAMP_slice_flow = constraints/slice.sdc $(SLICE_FLOW)
 STAMP_top_flow = constraints/top.sdc $(TOP_FLOW)
 
 .PHONY: help bench pictures early-slice early-top function-slice function-top own-checks \
-  ci signoff signoff-slice signoff-top
+  ci signoff signoff-slice signoff-top check-ir check-ir-cases
 
 help:
 	@echo "make ci        checks run on every landing (about 20 minutes)"
@@ -57,6 +57,30 @@ pictures: $(SLICE_LAYOUT)/place.png $(TOP_LAYOUT)/place.png
 # bad inputs that each must fail on.
 own-checks: check-scan-slice check-scan-top check-xprop check-xprop-placed check-vt check-own-cases
 
+# IR DROP OF BOTH LEVELS
+# The slice's drop comes on top of the top's, so the check adds each rail's
+# two figures from the sign-off reports and holds the sum to 3%. Each case in
+# tests/cases/ir_*.tcl must make it fail on the rail that it names.
+IR_REPORTS = -slice build/signoff/slice/report.json -top build/signoff/top/report.json
+
+check-ir:
+	@mkdir -p build/checks
+	set -o pipefail; tclsh scripts/ir_total.tcl $(IR_REPORTS) | tee build/checks/ir_total.txt
+
+check-ir-cases:
+	@mkdir -p build/checks/cases; status=0; \
+	for file in tests/cases/ir_*.tcl; do \
+	  name=$$(basename $${file%.*}); \
+	  expected=$$(sed -n 's/^# expect: *//p' $$file); \
+	  tclsh scripts/ir_total.tcl $(IR_REPORTS) -case $$file > build/checks/cases/$$name.txt 2>&1; \
+	  result=$$?; \
+	  if [ -n "$$expected" ] && [ $$result -ne 0 ] && grep -q "^FAIL $$expected " build/checks/cases/$$name.txt; then \
+	    echo "PASS $$name fails on '$$expected' as it must"; \
+	  else \
+	    echo "FAIL $$name did not fail on '$$expected' (exit $$result)"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # CONTINUOUS INTEGRATION
 ci: tools-present function-slice function-top early-slice early-top equiv-placed-slice check-floorplan-slice check-floorplan-cases \
   own-checks
@@ -80,5 +104,5 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) own-checks check-floorplan-routed $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) own-checks check-floorplan-routed check-ir check-ir-cases $(ROUTED_CHECKS) || status=1; \
 	exit $$status
