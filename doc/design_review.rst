@@ -73,7 +73,7 @@ Tests are runs of the top-level testbench (``+test=NAME``), model runs are those
      - Eight chains of 1,000 flops cannot hold the slice's 9,000 flops, nor four chains the top's 5,000.
      - minor
      - At most 1,000 flops a chain: 12 chains a slice, 6 at the top, rebalanced after the first synthesis, which gave the slice 24 chains.
-     - scan shift simulation through every chain: not yet written, so not yet covered
+     - scan shift simulation through every chain (``make check-scan-slice``, ``make check-scan-top``): passes on the placed netlists of both levels in CI, 24 chains in the slice and 102 at the top, and ``make signoff`` runs it again on the routed netlists with the chains as the clock-tree stage reordered them
    * - 13
      - Each reserved piece counted a rotation beat that no piece after piece 0 needs, and a legal request was taken to make 17 pieces rather than 16. Holding 75 slots for 64 beats cut the round trip that one beat a cycle tolerates from about 130 to 103 cycles.
      - serious

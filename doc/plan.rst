@@ -287,7 +287,7 @@ The block is a strip of about 6:1. From west to east:
      - width (um)
      - contents
    * - top logic
-     - 59.9
+     - 60.5
      - ``cfg_unit``, ``tag_collect``, ``cpl_timeout`` with its four macros, and the first relay stage of every channel
    * - ``u_slice0``
      - 245.75
@@ -311,13 +311,14 @@ The block is a strip of about 6:1. From west to east:
      - 245.75
      -
 
-The strip is 1,082.54 um wide and 198.18 um high, 5.5:1 (Top placement). A band of 2.16 um (8 rows, a whole number of M2 and M4 tracks) along the north and south edges holds the top's port buffers, right across from the slice pins they serve. The channels are 11.72 um, inside the specification's 12 um, and the relay registers are fenced into them. Their rows are too short for the stock tap step, so the top's floorplan script places a tap in every channel row segment.
+The strip is 1,082.97 um wide and 198.18 um high, 5.5:1 (Clean routes at both levels). The two pairs of tracker macros stand 0.216 um apart back to back, since abutting macros broke the spacing rules. A band of 2.16 um (8 rows, a whole number of M2 and M4 tracks) along the north and south edges holds the top's port buffers, right across from the slice pins they serve. Every port that switches has a buffer of its own at both levels. The channels are 11.72 um, inside the specification's 12 um, and the relay registers are fenced into them. The fences are kept through the scan swap, which rebuilds each flop. Their rows are too short for the stock tap step, so the top's floorplan script places a tap in every channel row segment.
 
 Inside the slice:
 
 - The four merge-buffer macros stand in two columns, one bank a column, 2 um from the east and west edges, the west column mirrored (MY) and the east one in R0, so that both face the central corridor with their pins.
 - The corridor, about 113 um wide, carries the completion path from ``cpl_in`` and the three regfiles at the north edge, through ``realign`` and ``release`` between the columns, to ``cpl_arb`` and ``cpl_out`` at the south edge. The request path runs north in the same corridor from ``req_in`` to ``hdr_out``.
-- Every macro has a 2 um halo, and soft blockages close the mouths of the channels between macros. A spare-cell area lies between the merge buffer's read pins and ``cpl_arb`` for the ECO.
+- The upper macro of each column stands 0.096 um above the lower one. Abutting, its lowest pin lay 0.048 um from the lower macro's M4 obstruction, where wide metal needs 0.072 um.
+- Every macro has a 1.08 um halo, 2.16 um on its pin edge, and soft blockages close the mouths of the channels between macros. M5 is blocked over the regfiles' pin edges while the slice is routed, so that their pins are reached on M4 from the side and not through a via from above, which broke spacing to the macro's own supply shapes. A spare-cell area lies between the merge buffer's read pins and ``cpl_arb`` for the ECO.
 
 Pins:
 
@@ -537,4 +538,11 @@ Verification
 RTL freeze
 ----------
 
-Not yet declared. When the RTL is frozen, this section names the commit, the testbench run that passed on it and the first-synthesis run whose outline joins the limits.
+The RTL is frozen at commit f1ecb2c, the last commit that changed ``rtl/``. On it the testbench passes all twelve runs (``make bench``), and the slice synthesizes to 82,122 cells (First synthesis of the slice), which set the slice outline of 245.754 x 189.540 um and, with the channels, the strip. The layout runs of the first full pass (Runs) called for no RTL change: their misses were all in the flow and were mended there.
+
+The RTL is frozen with these known shortfalls, each listed in the README:
+
+- The completion beat rate is 982 permille against 995 with split reads answered out of order.
+- The top leaves the slices' ``tag_rel_gen`` unread, the configuration unit waits without end for a slice that never answers, and a timeout notice owed to a tag that ends early is dropped (Mattoon-P2P interface, Known weaknesses).
+
+After the freeze, an RTL change needs a reason from a report, a review or a failing test, given in its commit message, and the bench, the mutant draws and the layout runs are repeated on it.
