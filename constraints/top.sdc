@@ -125,12 +125,11 @@ set_output_delay {*}$ref -min 0 $ref_scan_out
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 250 [get_ports scan_en]
   set_input_delay {*}$core -min $input_hold [get_ports scan_en]
-  # Layout only: scan_en and the scan ports change at the shift clock. Sign-off times them at
-  # 10 ns in shift mode and holds them still in func mode, so the flow keeps their hold checks
-  # and drops the 1 GHz setup.
+  # Layout only: scan_en and scan_in change at the shift clock. Sign-off times them at 10 ns in
+  # shift mode and holds them still in func mode, so the flow keeps their hold checks and drops
+  # the 1 GHz setup. scan_out keeps it, since a chain's last register drives it in func mode too.
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # WEST: RESETS
