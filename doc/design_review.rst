@@ -33,12 +33,12 @@ Tests are runs of the top-level testbench (``+test=NAME``), model runs are those
      - The reservation exemption went to the first outstanding piece. Piece A bypasses, B is buffered, C becomes first outstanding, issues without a reservation and finds no slot. With both banks full the read yields every cycle and nothing drains.
      - serious
      - Only piece 0 by position is exempt. A read yields to a waiting write only when its own bank has a free slot.
-     - model runs ``message`` (passes), ``first_outstanding_exempt`` (fails as expected) and ``pipeline`` (reaches the yield); test ``reservation``, passes, but it holds piece 0 of every read until buffer space is free again, so it never has pieces 0 and 1 back while a later piece waits on a full buffer. That order, and a read yielding to a write, are not yet covered by a test.
+     - model runs ``message`` (passes), ``first_outstanding_exempt`` (fails as expected) and ``pipeline`` (reaches the yield); test ``reservation``, passes. Besides reads that fill the buffer by reservation, it has a read whose pieces 1 and 0 come back and drain while its piece 2 waits on a buffer that other reads hold, and fails if piece 2 issues before they give beats back. It also fills bank 0 and leaves one slot in bank 1, then sweeps a write against a read of bank 1 until the read yields, and every beat must still reach the port. The coverage check of both levels (``signoff run --only coverage,bench``) counts the yield's branch as covered.
    * - 5
      - A timeout freed its parent while other tags of the parent were live. A later completion of another piece then updated the parent's next owner, and a reused tag took the old request's late completion.
      - serious
      - A timeout or an error status fails the parent: one CA completion, later beats of its tags dropped, parent and reservation freed only under the rule of row 17. A retired tag is freed one timeout period after its notice. The fabric drops completions of requests issued before a ``clk_core`` reset.
-     - model runs ``message`` (passes), ``retired_tag_reused`` and ``parent_freed_before_ca`` (fail as expected); tests ``timeout``, ``completion_error`` and ``core_reset``, pass. ``timeout`` fails a split read by the timeout of its middle piece, sends late completions on the retired tags and fails any reuse of a retired tag within the period. ``completion_error`` fails a parent while the tag of its piece 0 is live and drops that piece's late completion. No run times out a tag while another tag of its parent is live and gives the parent to a new read before that late completion, so the row's own case is not yet covered.
+     - model runs ``message`` (passes), ``retired_tag_reused`` and ``parent_freed_before_ca`` (fail as expected); tests ``timeout``, ``completion_error`` and ``core_reset``, pass. ``timeout`` fails a split read by the timeout of its middle piece, sends late completions on the retired tags and fails any reuse of a retired tag within the period. ``completion_error`` fails a parent while the tag of its piece 0 is live and drops that piece's late completion. ``timeout`` also times out piece 1 of a read while its piece 2 is still live, lets two new split reads take parents before piece 2's completion comes, one of them the lowest free, and then needs every tag and buffer beat of every slice free again. A copy of the RTL that frees a parent with a tag still live fails that run.
    * - 6
      - A reset of ``clk_ref`` alone set the time count back to zero. Every stamped tag then looked long past its timeout, and up to 1,024 tags timed out within one sweep.
      - serious
@@ -123,4 +123,4 @@ Tests are runs of the top-level testbench (``+test=NAME``), model runs are those
      - The completion path was built with the release engine as a second source of the next expected offset, in place of row 2's single writer. Stage 4 hands a drain to the release engine, which reads buffered beats found by lookup one after another while stage 4 sends the parent's later beats into the buffer. A lookup that misses ends the drain with a resume point, kept per parent in flops, that overrides the macro word at stage 4. The plan's pipeline model does not cover this. A model of the RTL's scheme at two parents and four slots, with port stalls, found no failing case. Every beat leaves, in address order, with the right next expected offset, and no beat in stage 5 or moving into stage 4 is left behind when a drain ends.
      - no fault found
      - No RTL change. Each of six rules that the scheme rests on was turned off in the model and failed as expected: the walk's wait for a beat in stage 5 and for one moving into stage 4, a drain start on a stage 5 write, the resume point taking priority, forwarding of the update written at the last edge, and the stage 4 hold for drained beats. Turning off the arbiter's rule that a drained beat waits behind stage 5 of its parent changed no reachable state in any run that tried it, so the rule is harmless and can stay as a guard. The plan now describes the built scheme (Mattoon-P2P plan, section Merge of split reads).
-     - model runs ``resume``, ``resume_unsplit``, ``resume_reuse``, ``resume_interleave``, ``resume_granule`` and ``resume_drain_full`` (pass) and ``walk_ignores_moving``, ``walk_ignores_stage5``, ``probe_ignores_stage5``, ``resume_point_ignored``, ``resume_written_not_forwarded`` and ``bypass_past_drained_beats`` (fail as expected); test ``merge_order`` with the beat orders of those six runs (Protocol models, Counterexamples): not yet written, so not yet covered. ``merge_order`` has the order of ``probe_ignores_stage5`` (two one-beat pieces, 1 then 0) but none of the other five.
+     - model runs ``resume``, ``resume_unsplit``, ``resume_reuse``, ``resume_interleave``, ``resume_granule`` and ``resume_drain_full`` (pass) and ``walk_ignores_moving``, ``walk_ignores_stage5``, ``probe_ignores_stage5``, ``resume_point_ignored``, ``resume_written_not_forwarded`` and ``bypass_past_drained_beats`` (fail as expected); test ``merge_order``, passes, with the beat orders of all six runs (Protocol models, Counterexamples), each swept over idle gaps around the model's: two one-beat pieces, 1 then 0 (``probe_ignores_stage5``); pieces 1 and 0 of a read of 1, 4 and 2 or 1, 4 and 1 beats, then piece 2 after 0 to 12 idle cycles (``walk_ignores_stage5``, ``walk_ignores_moving``, ``resume_point_ignored``); piece 0, 0 to 3 idle cycles, then pieces 1 and 2 (``resume_written_not_forwarded``); and two reads with the other read's piece 0 between, gaps 2 to 10 (``bypass_past_drained_beats``). It also leaves a resume point standing on every parent of every slice. With each of the six rules turned off in a copy of the RTL, ``merge_order`` fails on its own case of the six.

@@ -132,7 +132,7 @@ A request whose first or last dword hits no window is unmatched. An unmatched wr
 
 Pieces leave in address order, one a cycle at most. A piece's ``first_be`` is the byte enable of its first dword, and its ``last_be`` that of its last dword, or zero for a one-dword piece. Inside the request, the first dword has the request's ``first_be``, the last has its ``last_be`` (``first_be`` when the length is 1), and the others 4'hF. ``piece`` counts from 0, ``last_piece`` marks the final piece, ``window`` is the window used and ``slice`` is the ingress slice.
 
-Every read piece takes one of 256 fabric tags, and its steered ``tag`` is ``{slice, tag[7:0]}``. A write keeps its own tag. A read of more than one piece also takes one of 64 parents, and every piece after piece 0 needs its beats, ceil(dwords/16), reserved in the merge buffer of 128 beats before it is issued. Piece 0 needs no reservation. A slice gives out the lowest free tag and the lowest free parent. A reserved beat is given back when it passes stage 4 in order and bypasses the buffer, when its slot is read out or emptied, and, for beats that never came, when the parent is freed. The beats reserved and not given back never exceed 128.
+Every read piece takes one of 256 fabric tags, and its steered ``tag`` is ``{slice, tag[7:0]}``. A write keeps its own tag. A read of more than one piece also takes one of 64 parents, and every piece after piece 0 needs its beats, ceil(dwords/16), reserved in the merge buffer of 128 beats before it is issued. Piece 0 needs no reservation. After each allocation a slice picks its next offer, the lowest tag and the lowest parent free at that moment, and keeps it until it is taken, so a tag or parent freed in between is not offered before it. A reserved beat is given back when it passes stage 4 in order and bypasses the buffer, when its slot is read out or emptied, and, for beats that never came, when the parent is freed. The beats reserved and not given back never exceed 128.
 
 Request ordering
 ----------------
@@ -317,7 +317,7 @@ Time advances on each edge of ``clk_ref``. A tag's deadline takes the ``TIMEOUT_
 Resets
 ------
 
-``rst_core_n`` resets every slice and the top's core logic. From its assertion ``req{p}_ready``, ``req{p}_np_ready``, ``cfg_in_ready``, ``cpl{p}_valid`` and ``fab_link{p}_ready`` are low. After its release ``req{p}_np_ready`` rises together with ``req{p}_ready``, and ``cfg_in_ready`` rises at the fourth ``clk_core`` edge. Windows return to disabled and ``TIMEOUT_TICKS`` to its reset value. Every tag, parent and buffer slot is free afterwards. The fabric drops completions in flight, as stated under fabric credits.
+``rst_core_n`` resets every slice and the top's core logic. From its assertion ``req{p}_ready``, ``req{p}_np_ready``, ``cfg_in_ready``, ``cpl{p}_valid`` and ``fab_link{p}_ready`` are low. After its release ``req{p}_ready`` and ``req{p}_np_ready`` of every port rise together with ``cfg_in_ready``, at the fourth ``clk_core`` edge. Windows return to disabled and ``TIMEOUT_TICKS`` to its reset value. Every tag, parent and buffer slot is free afterwards. The fabric drops completions in flight, as stated under fabric credits.
 
 ``rst_ref_n`` alone stops time. Its assertion can advance time by one tick. No tag times out early, and time continues from its last value once ``clk_ref`` runs again. Core traffic carries on unchanged.
 

@@ -533,6 +533,14 @@ Verification
 - Two Murphi models of the merge ran before its RTL, and a third, the resume model, follows the completion path as built, all with ``make model`` (Protocol models). Their findings are in this plan and in the design review.
 - One self-checking top-level testbench, written from the specification and the interface note, has at most twelve runs under 40 s together: ``workload``, ``latency``, ``port_backpressure``, ``merge_order``, ``reservation``, ``completion_error``, ``timeout``, ``posted_pass``, ``window_update``, ``core_reset``, ``ref_reset`` and ``config``, chosen by ``+test=NAME``. ``workload`` prints the header and beat rates and ``latency`` the two latencies. All twelve pass with ``make bench``. The design review table (Design review) gives the review cases that each run contains and those it lacks.
 - The testbench compares neither ``lower_addr`` on beats with no enabled lane nor ``poisoned`` on CA and unmatched-read completions, so a fault in either goes unseen.
+- Five mutants of the sign-off draws survive and are equivalent: no port can see them.
+
+  - ``parent_state``: a free that leaves ``resumed`` set for its parent. The free also sets the new-parent flag, which stage 4 reads first, and the parent's first bypass clears both.
+  - ``tag_table``: bank 0 read on every read. Its held output is used only after a read with tag bit 7 at 0, which reads bank 0 again.
+  - ``sync_2ff`` of the reference tick with its output inverted. Time advances where the output differs from its one-cycle-delayed copy, so every edge still counts, and the reset clears the one difference of the first cycle.
+  - ``parent_state``: ``update_now`` without its reset. Stage 4 is empty from the first edge of a reset, so the flop clears by the second, and every parent is new after a reset, so a word written meanwhile is rewritten before it is read.
+  - ``resume_at`` taking ``resume_valid`` as always set. It tracks the walk's block only while no new drain of that parent can start, so it holds the right value whenever it is read.
+
 - Own scripts cover scan shift through every chain, a four-state run with no control output unknown after reset, flat timing across the hierarchy, utilization, channel width, the Vt mix, port-register skew and insertion delay.
 
 RTL freeze

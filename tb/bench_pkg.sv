@@ -71,6 +71,8 @@ package mattoon_bench;
     int send_permille;
     logic [7:0] silent_ports;                 // switch ports that do not answer
     int error_permille;                       // pieces answered with an error beat
+    int poison_permille;                      // beats sent poisoned
+    bit poison_block_bit;                     // also poison every beat whose first dword has address bit 7 set
   } fabric_knobs_t;
 
   // per-request plans
@@ -135,6 +137,8 @@ package mattoon_bench;
     knobs.send_permille = 1000;
     knobs.silent_ports = '0;
     knobs.error_permille = 0;
+    knobs.poison_permille = 200;
+    knobs.poison_block_bit = 1'b0;
     return knobs;
   endfunction
 

@@ -157,6 +157,16 @@ module mattoon_fabric_model #(
     jobs.push_back(job);
   endfunction
 
+  // Poisoned beats are picked from the request and the beat's first dword, not from the random
+  // stream, so that turning them on moves no other random choice.
+  function automatic bit poison_of(int unsigned id, logic [61:0] addr);
+    fabric_knobs_t knobs;
+    knobs = fabric_knobs[PORT];
+    if (knobs.poison_block_bit && addr[5])
+      return 1'b1;
+    return int'(payload(id ^ 32'h5EED_0001, addr) % 1000) < knobs.poison_permille;
+  endfunction
+
   function automatic bit eligible(completion_job job);
     return !job.held && !job.silent && !fabric_knobs[PORT].silent_ports[job.target] && job.ready_cycle <= cycle;
   endfunction
@@ -247,7 +257,8 @@ module mattoon_fabric_model #(
     if (job.request.id() == trace_id || trace_port == PORT)
       $display("trace %0d: cycle %0d port %0d fabric beat piece %0d tag %h offset %0d count %0d status %0d data %h",
                job.request.id(), cycle, PORT, job.piece, hdr.tag, job.next_offset, count, hdr.status, data);
-    void'(sb.fabric_beat(PORT, hdr.tag, hdr.status, job.next_offset, count, cycle, err));
+    hdr.poisoned = poison_of(job.request.id(), job.addr + 62'(job.next_offset));
+    void'(sb.fabric_beat(PORT, hdr.tag, hdr.status, job.next_offset, count, hdr.poisoned, cycle, err));
     check(err);
     job.next_offset += BEAT_DWORDS;
     if (last) begin
@@ -325,8 +336,8 @@ module mattoon_fabric_model #(
           raw_beat_t raw;
           string err;
           raw = fabric_raw[PORT].pop_front();
-          void'(sb.fabric_beat(PORT, raw.hdr.tag, raw.hdr.status, int'(raw.hdr.offset), int'(raw.hdr.count), cycle,
-                               err));
+          void'(sb.fabric_beat(PORT, raw.hdr.tag, raw.hdr.status, int'(raw.hdr.offset), int'(raw.hdr.count),
+                               raw.hdr.poisoned, cycle, err));
           check(err);
           fab_cpl_valid <= 1'b1;
           fab_cpl_hdr <= raw.hdr;

@@ -158,6 +158,7 @@ module mattoon_tb;
   longint first_ready [PORTS];
   longint first_np_ready [PORTS];
   longint first_cfg_ready = -1;
+  longint release_cycle = -1;                 // the value of cycle between the release and the edge after it
 
   function automatic void check_quiet(string when);
     for (int p = 0; p < PORTS; p++)
@@ -258,6 +259,7 @@ module mattoon_tb;
     #(period_ns * 0.3);
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
+    release_cycle = cycle;
     $display("rst_core_n released after cycle %0d", cycle);
   endtask
 
@@ -468,6 +470,79 @@ module mattoon_tb;
         low = values[p];
     return int'(low);
   endfunction
+
+  // RESOURCE AUDITS
+  // Every tag, parent and buffer beat of a slice must come back after use. Each audit holds all
+  // of one kind at once, so one that never came back stops it.
+  task automatic audit_tags(int port);
+    fabric_plan_t plan;
+    int unsigned ids[$];
+    plan = plan_default();
+    plan.hold = 1'b1;
+    for (int i = 0; i < FABRIC_TAGS; i++)
+      ids.push_back(push_planned(port, read_at(page('h100 + 4 * port) + 64 * (i % 16) + 3, 5), plan));
+    wait_issued(ids[$], 1, 4000);
+    foreach (ids[i])
+      unpark(port, ids[i]);
+    foreach (ids[i])
+      wait_done(ids[i]);
+  endtask
+
+  // Twice over, so that a parent given out once and never freed shows in the second round.
+  task automatic audit_parents(int port);
+    fabric_plan_t plan;
+    int unsigned ids[$];
+    plan = plan_default();
+    plan.hold = 1'b1;
+    repeat (2) begin
+      ids.delete();
+      for (int i = 0; i < PARENTS; i++)
+        ids.push_back(push_planned(port, read_at(page('h240 + 4 * port) + 128 * (i % 8) + 48, 32), plan));
+      wait_issued(ids[$], 2, 4000);
+      if (sb.parents[port] != PARENTS)
+        fail($sformatf("slice %0d holds %0d split reads, expected all %0d parents in use", port, sb.parents[port],
+                       PARENTS));
+      foreach (ids[i])
+        unpark(port, ids[i]);
+      foreach (ids[i])
+        wait_done(ids[i]);
+    end
+  endtask
+
+  // Two 4 KB reads at a 256-byte granule reserve 60 beats each, and a read of 1, 4 and 4 beats
+  // the last 8. Every piece but the first of each read is answered in address order, so both
+  // banks fill slot by slot with no read between, and the first pieces then drain them. Beats
+  // whose address bit 7 is set come poisoned, so that neighbouring slots of a bank differ.
+  task automatic fill_buffer(int port);
+    fabric_plan_t plan;
+    fabric_knobs_t saved;
+    int unsigned wide[2];
+    int unsigned last;
+    int order[$];
+    saved = fabric_knobs[port];
+    fabric_knobs[port].poison_permille = 0;
+    fabric_knobs[port].poison_block_bit = 1'b1;
+    plan = plan_default();
+    plan.hold = 1'b1;
+    wide[0] = push_planned(port, read_at(page('h3C0 + 4 * port), 1024), plan);
+    wide[1] = push_planned(port, read_at(page('h3C1 + 4 * port), 1024), plan);
+    last = push_planned(port, read_at(page('h3C2 + 4 * port) + 48, 144), plan);
+    wait_issued(wide[0], 16);
+    wait_issued(wide[1], 16);
+    wait_issued(last, 3);
+    for (int k = 1; k < 16; k++)
+      order.push_back(k);
+    script_pieces(port, wide[0], order);
+    script_pieces(port, wide[1], order);
+    script_pieces(port, last, '{1, 2});
+    script_pieces(port, wide[0], '{0});
+    script_pieces(port, wide[1], '{0});
+    script_pieces(port, last, '{0});
+    wait_done(wide[0]);
+    wait_done(wide[1]);
+    wait_done(last);
+    fabric_knobs[port] = saved;
+  endtask
 
   // WORKLOAD
   // Sources always valid and sinks always ready. The header rate is measured on unsplit
@@ -697,6 +772,116 @@ module mattoon_tb;
       wait_done(id);
       wait_done(other);
     end
+    merge_resume_orders(port);
+  endtask
+
+  function automatic void script_idle(int port, int cycles);
+    script_entry_t entry;
+    entry.id = 0;
+    entry.piece = -1;
+    repeat (cycles)
+      fabric_script[port].push_back(entry);
+  endfunction
+
+  // RESUME ORDERS
+  // The beat orders of the resume model's counterexamples, on a read of 1, 4 and 2 beats that
+  // starts 64 bytes below a 256-byte granule boundary, the same read with a last piece of one
+  // beat, and a read of two one-beat pieces. The model printed one idle gap for each order,
+  // which is swept here a few cycles either side.
+  task automatic merge_resume_orders(int port);
+    fabric_plan_t plan;
+    int unsigned id;
+    int unsigned other;
+    longint base;
+    plan = plan_default();
+    plan.hold = 1'b1;
+    base = page('h305 + 8 * port);
+
+    // piece 1, piece 0 in the next cycle, a gap, then piece 2: the walk ends on a beat in
+    // stage 5 (gap 4), on one moving into stage 4 (gap 6) or before piece 2 arrives (gap 8).
+    // A piece 2 of one beat leaves no later beat to keep the walk waiting.
+    for (int gap = 0; gap <= 12; gap++) begin
+      id = push_planned(port, read_at(base + 128 * (gap % 8) + 48, 112), plan);
+      wait_issued(id, 3);
+      script_pieces(port, id, '{1, 0});
+      script_idle(port, gap);
+      script_pieces(port, id, '{2});
+      wait_done(id);
+      id = push_planned(port, read_at(base + 128 * (gap % 8) + 48, 96), plan);
+      wait_issued(id, 3);
+      script_pieces(port, id, '{1, 0});
+      script_idle(port, gap);
+      script_pieces(port, id, '{2});
+      wait_done(id);
+    end
+
+    // piece 0, a gap, then pieces 1 and 2 in order: at gap 1 the first read of piece 1 meets
+    // the write of piece 0 at one edge
+    for (int gap = 0; gap <= 3; gap++) begin
+      id = push_planned(port, read_at(base + 1024 + 128 * gap + 48, 112), plan);
+      wait_issued(id, 3);
+      script_pieces(port, id, '{0});
+      script_idle(port, gap);
+      script_pieces(port, id, '{1, 2});
+      wait_done(id);
+    end
+
+    // two reads: the first one's pieces 1 and 0, a gap, the other's piece 0, then the first
+    // one's piece 2 right behind it while drained beats of piece 1 may still wait (gap 6)
+    for (int gap = 2; gap <= 10; gap++) begin
+      id = push_planned(port, read_at(base + 2048 + 128 * (gap % 8) + 48, 112), plan);
+      other = push_planned(port, read_at(base + 3072 + 128 * (gap % 8) + 48, 32), plan);
+      wait_issued(id, 3);
+      wait_issued(other, 2);
+      script_pieces(port, id, '{1, 0});
+      script_idle(port, gap);
+      script_pieces(port, other, '{0});
+      script_pieces(port, id, '{2});
+      script_pieces(port, other, '{1});
+      wait_done(id);
+      wait_done(other);
+    end
+  endtask
+
+  // The resume point is kept per parent, so an order that leaves one standing runs on every
+  // parent in turn. Parked reads hold all parents but one, so each read of the order takes the
+  // parent that the oldest parked read has just given back, and a new parked read then takes it
+  // again. Twelve idle cycles put piece 2 well after the walk has ended, so that stage 4 takes
+  // the resume point from its flops. Piece 0 takes one to four beats in rotation, so that
+  // neighbouring turns resume at different blocks.
+  task automatic merge_resume_parents(int port);
+    fabric_plan_t plan;
+    int unsigned id;
+    int unsigned old;
+    int unsigned parked[$];
+    longint base;
+    int first_beats;
+    plan = plan_default();
+    plan.hold = 1'b1;
+    base = page('h306 + 8 * port);
+    for (int i = 0; i < PARENTS - 1; i++)
+      parked.push_back(push_planned(port, read_at(page('h208 + 4 * port) + 128 * (i % 8) + 48, 32), plan));
+    wait_issued(parked[$], 2);
+    for (int k = 0; k < PARENTS; k++) begin
+      if (k > 0) begin
+        old = parked.pop_front();
+        unpark(port, old);
+        wait_done(old);
+      end
+      first_beats = 1 + k % 4;
+      id = push_planned(port, read_at(base + 128 * (k % 8) + 64 - 16 * first_beats, 16 * first_beats + 96), plan);
+      wait_issued(id, 3);
+      script_pieces(port, id, '{1, 0});
+      script_idle(port, 12);
+      script_pieces(port, id, '{2});
+      wait_done(id);
+      parked.push_back(push_planned(port, read_at(page('h208 + 4 * port) + 128 * (k % 8) + 48, 32), plan));
+      wait_issued(parked[$], 2);
+    end
+    foreach (parked[i])
+      unpark(port, parked[i]);
+    foreach (parked[i])
+      wait_done(parked[i]);
   endtask
 
   // Two parked reads leave 68 beats in the buffer, which a slice with no read going on spreads
@@ -743,6 +928,13 @@ module mattoon_tb;
       merge_order_on(1);
       merge_order_on(2);
       merge_order_on(3);
+    join
+    drain();
+    fork
+      merge_resume_parents(0);
+      merge_resume_parents(1);
+      merge_resume_parents(2);
+      merge_resume_parents(3);
     join
     drain();
     merge_slot_reuse(0);
@@ -876,21 +1068,21 @@ module mattoon_tb;
   endtask
 
   // TIMEOUTS
-  // Silent pieces on chosen tags of one slice: piece 0 of a split read on tags 23 and 176 and an
-  // unsplit read on tag 230. The slice gives out the lowest free tag, so parked reads fill every
-  // tag below. Exactly one other tag is taken between tag 230's allocation and its notice, because
-  // the port stays out of the traffic until the three notices are in.
-  task automatic timeout_places(int port);
-    int places[3];
-    int unsigned place_ids[3];
+  // Silent pieces on chosen tags of one slice: piece 0 of a split read on the first split_places
+  // tags, an unsplit read on the others. The slice gives out the lowest free tag, so parked reads
+  // fill every tag below. Exactly one other tag is taken between the last place's allocation and
+  // its notice, because the port stays out of the traffic until the notices are in.
+  task automatic timeout_places(int port, int places[$], int split_places, bit traffic_after);
+    int unsigned place_ids[$];
     int unsigned parked[$];
     int unsigned last;
     int next_tag;
     int waited;
+    longint notices_before;
     fabric_plan_t held;
     fabric_plan_t split_plan;
     fabric_plan_t silent_plan;
-    places = '{23, 176, 230};
+    notices_before = sb.notices[port];
     held = plan_default();
     held.hold = 1'b1;
     split_plan = plan_default();
@@ -905,12 +1097,12 @@ module mattoon_tb;
         parked.push_back(push_planned(port, read_at(page('h100) + 64 * (next_tag % 16) + 3, 5), held));
         next_tag++;
       end
-      if (k < 2) begin
-        place_ids[k] = push_planned(port, read_at(page('h200) + 128 * k + 48, 32), split_plan);
+      if (k < split_places) begin
+        place_ids.push_back(push_planned(port, read_at(page('h200) + 128 * k + 48, 32), split_plan));
         next_tag += 2;
       end
       else begin
-        place_ids[k] = push_planned(port, read_at(page('h100) + 1024 + 7, 9), silent_plan);
+        place_ids.push_back(push_planned(port, read_at(page('h100) + 1024 + 7, 9), silent_plan));
         next_tag++;
       end
     end
@@ -922,22 +1114,84 @@ module mattoon_tb;
                        find(place_ids[k]).tag[0], places[k]));
     foreach (parked[i])
       release_held(port, parked[i]);
-    release_held(port, place_ids[0]);
-    release_held(port, place_ids[1]);
+    for (int k = 0; k < split_places; k++)
+      release_held(port, place_ids[k]);
     release_held(port, last);
 
     waited = 0;
-    while (sb.notices[port] < 3) begin
+    while (sb.notices[port] < notices_before + places.size()) begin
       @(posedge clk_core);
       if (++waited > 10 * sb.timeout_ticks + 4000)
-        fail($sformatf("only %0d of 3 timeouts reported for slice %0d", sb.notices[port], port));
+        fail($sformatf("only %0d of %0d timeouts reported for slice %0d", sb.notices[port] - notices_before,
+                       places.size(), port));
     end
     foreach (place_ids[k])
       unpark(port, place_ids[k]);
-    wait_done(place_ids[0], 1000);
-    wait_done(place_ids[1], 1000);
-    port_knobs[port].generate_on = 1'b1;
-    port_knobs[port].read_permille = 300;
+    for (int k = 0; k < split_places; k++)
+      wait_done(place_ids[k], 1000);
+    if (traffic_after) begin
+      port_knobs[port].generate_on = 1'b1;
+      port_knobs[port].read_permille = 300;
+    end
+  endtask
+
+  // Piece 1 of three times out while piece 2 is still live. Parked reads, and piece 0 held
+  // back, keep every other tag for half a timeout period, so piece 2 takes its tag that much
+  // later than piece 1 and times out well after it. Once the CA is out, two split reads take
+  // parents: the parent on offer, and then the lowest free one, which would be the failed read's
+  // own had it been freed with piece 2's tag still live. They come 100 cycles after the CA,
+  // which leaves time for such a free and the clear of the failed read's slots before it.
+  // Neither piece 2's completion nor the late one of the retired piece 1 may touch them. Both
+  // are dropped, and the new reads complete in order. A split read ahead of all this makes the
+  // failed read and the first new read take parents 0 and 1.
+  task automatic timeout_live_sibling(int port);
+    fabric_plan_t plan;
+    int unsigned parked[$];
+    int unsigned first;
+    int unsigned failing;
+    int unsigned next[2];
+    longint notices_before;
+    int waited;
+    notices_before = sb.notices[port];
+    first = push(port, read_at(page('h200 + 4 * port) + 48, 32));
+    wait_done(first);
+    plan = plan_default();
+    plan.hold = 1'b1;
+    for (int i = 0; i < FABRIC_TAGS - 2; i++)
+      parked.push_back(push_planned(port, read_at(page('h100 + 4 * port) + 64 * (i % 16) + 3, 5), plan));
+    plan = plan_default();
+    plan.silent_pieces = 2;
+    plan.hold_pieces = 5;
+    failing = push_planned(port, read_at(page('h300 + 4 * port) + 48, 112), plan);
+    wait_issued(failing, 2);
+    wait_cycles(5 * sb.timeout_ticks);
+    if (issued(failing) != 2)
+      fail($sformatf("test setup: request %0d issued piece 2 while parked reads held every other tag", failing));
+    script_pieces(port, failing, '{0});
+    foreach (parked[i])
+      unpark(port, parked[i]);
+    wait_issued(failing, 3, 200);
+    waited = 0;
+    while (sb.notices[port] == notices_before) begin
+      @(posedge clk_core);
+      if (++waited > 10 * sb.timeout_ticks + 4000)
+        fail($sformatf("request %0d: piece 1 not timed out", failing));
+    end
+    wait_done(failing, 1000);
+    wait_cycles(100);
+    plan = plan_default();
+    plan.hold = 1'b1;
+    next[0] = push_planned(port, read_at(page('h301 + 4 * port) + 48, 112), plan);
+    next[1] = push_planned(port, read_at(page('h302 + 4 * port) + 48, 112), plan);
+    wait_issued(next[1], 3);
+    release_held(port, failing);
+    wait_cycles(100);
+    unpark(port, failing);
+    wait_cycles(100);
+    script_pieces(port, next[0], '{1, 0, 2});
+    script_pieces(port, next[1], '{1, 0, 2});
+    wait_done(next[0]);
+    wait_done(next[1]);
   endtask
 
   task automatic run_timeout();
@@ -956,7 +1210,7 @@ module mattoon_tb;
     regions.delete();
     add_region(page('h100), page('h100), 1, 1, 0, 1, 32, 1, 1);
     fork
-      timeout_places(3);
+      timeout_places(3, '{23, 176, 230}, 2, 1'b1);
       begin
         // port 0: unsplit reads left unanswered, allocated at different phases of the sweep
         plan = plan_default();
@@ -976,12 +1230,22 @@ module mattoon_tb;
           port_knobs[p].read_permille = 300;
         end
 
+        // cfg_out stops while the first timeouts fall due, so their event words queue in the
+        // configuration unit and in the tracker, and come out late by up to the stall
         waited = 0;
         while (sb.timeouts_total < 8) begin
           @(posedge clk_core);
           if (++waited > 10 * ticks + 4000)
             fail($sformatf("only %0d of 8 timeouts reported", sb.timeouts_total));
+          if (waited == 600) begin
+            sb.event_slack = int'($ceil(1400.0 * period_ns / 10.0)) + sb.two_sweeps + 10;
+            u_cfg.ready_permille = 0;
+          end
+          if (waited == 2000)
+            u_cfg.ready_permille = 1000;
         end
+        u_cfg.ready_permille = 1000;
+        sb.event_slack = 0;
 
         // late completions for the retired tags, a tag of another slice and a free tag
         foreach (silent[i])
@@ -1003,6 +1267,41 @@ module mattoon_tb;
 
     // tags keep cycling for a further timeout period, so early reuse of a retired tag shows
     wait_cycles(12 * ticks);
+    drain();
+
+    // Slices 0 and 1 each time out one more tag, unsplit on slice 0 and piece 0 of a split read
+    // on slice 1, and slice 2 a middle piece whose last piece is still live. A timeout period
+    // after the notices, when the tracker frees them, every tag of every slice must be free
+    // again, and so must every buffer beat. The wait first lets the tags retired above come free,
+    // since the places count on the lowest free tag. The period is doubled here, so that the
+    // parked reads of slice 2 can hold their tags for half of it.
+    wait_cycles(10 * ticks + 1100);
+    set_timeout(2 * ticks);
+    fork
+      timeout_places(0, '{181}, 0, 1'b0);
+      timeout_places(1, '{142}, 1, 1'b0);
+      timeout_live_sibling(2);
+    join
+    drain();
+    wait_cycles(20 * ticks);
+    fork
+      begin
+        audit_tags(0);
+        fill_buffer(0);
+      end
+      begin
+        audit_tags(1);
+        fill_buffer(1);
+      end
+      begin
+        audit_tags(2);
+        fill_buffer(2);
+      end
+      begin
+        audit_tags(3);
+        fill_buffer(3);
+      end
+    join
     drain();
     check_stats();
   endtask
@@ -1106,6 +1405,16 @@ module mattoon_tb;
       if (first_cfg_ready < 0 || u_cfg.first_accept_after_reset != first_cfg_ready)
         fail($sformatf("cfg_in_ready first high at cycle %0d, but the waiting packet went at cycle %0d",
                        first_cfg_ready, u_cfg.first_accept_after_reset));
+
+      // every ready output rises at the fourth edge after the release, which is sampled at the fifth
+      if (first_cfg_ready - release_cycle != 4)
+        fail($sformatf("cfg_in_ready rose at edge %0d after the release of rst_core_n, not the fourth",
+                       first_cfg_ready - release_cycle));
+      for (int p = 0; p < PORTS; p++)
+        if (first_ready[p] - release_cycle != 4 || first_np_ready[p] - release_cycle != 4)
+          fail($sformatf("port %0d: req_ready rose at edge %0d and req_np_ready at edge %0d after the release of %s",
+                         p, first_ready[p] - release_cycle, first_np_ready[p] - release_cycle,
+                         "rst_core_n, not the fourth"));
       drain();
       check_stats();
 
@@ -1179,6 +1488,87 @@ module mattoon_tb;
   endtask
 
   // RESERVATION
+  // Parked reads reserve 124 beats, and a read across a 4 KB boundary takes the last 4 for its
+  // piece 1, so its piece 2 of 16 beats waits. Pieces 1 and 0 then come back and drain, which
+  // gives 4 beats back. Piece 2 is now the first piece outstanding, but it is not piece 0, so it
+  // still waits until the parked reads give their beats back.
+  task automatic reservation_by_position(int port);
+    fabric_plan_t plan;
+    int unsigned parked[$];
+    int unsigned crossing;
+    int waited;
+    plan = plan_default();
+    plan.hold = 1'b1;
+    parked.push_back(push_planned(port, read_at(page('h340 + 4 * port), 1024), plan));
+    parked.push_back(push_planned(port, read_at(page('h341 + 4 * port), 1024), plan));
+    parked.push_back(push_planned(port, read_at(page('h342 + 4 * port) + 48, 80), plan));
+    crossing = push_planned(port, read_at(page('h3FF) + 944, 336), plan);
+    wait_issued(parked[2], 2);
+    wait_issued(crossing, 2);
+    if (piece_beats(crossing, 2) != 16)
+      fail($sformatf("test setup: request %0d reserves %0d beats for piece 2, not 16", crossing,
+                     piece_beats(crossing, 2)));
+    script_pieces(port, crossing, '{1, 0});
+    waited = 0;
+    while (find(crossing).model.delivered < 80) begin
+      @(posedge clk_core);
+      if (++waited > 1000)
+        fail($sformatf("request %0d: pieces 1 and 0 not delivered within 1000 cycles", crossing));
+    end
+    wait_cycles(100);
+    if (issued(crossing) != 2)
+      fail($sformatf("request %0d: piece 2 issued while other reads held 124 of the 128 buffer beats", crossing));
+    foreach (parked[i])
+      unpark(port, parked[i]);
+    unpark(port, crossing);
+    foreach (parked[i])
+      wait_done(parked[i]);
+    wait_done(crossing);
+  endtask
+
+  // A buffer read that yields to a write. Two 4 KB reads and seven reads of two one-beat pieces,
+  // all with piece 0 held, write 127 beats with no read between them, so bank 0 fills and bank 1
+  // keeps one free slot. The one-beat reads alternate between the banks, so the second one's beat
+  // lies in bank 1. Its piece 0 starts a drain that reads bank 1, and the beat of an eighth such
+  // read follows after a gap that each round moves by a cycle, until it meets the read with
+  // bank 0 full.
+  task automatic reservation_yield(int port);
+    fabric_plan_t plan;
+    int unsigned wide[2];
+    int unsigned single[$];
+    int order[$];
+    plan = plan_default();
+    plan.hold = 1'b1;
+    for (int k = 1; k < 16; k++)
+      order.push_back(k);
+    for (int gap = 0; gap <= 3; gap++) begin
+      wide[0] = push_planned(port, read_at(page('h360 + 4 * port), 1024), plan);
+      wide[1] = push_planned(port, read_at(page('h361 + 4 * port), 1024), plan);
+      single.delete();
+      for (int i = 0; i < 8; i++)
+        single.push_back(push_planned(port, read_at(page('h250 + 4 * port) + 128 * i + 48, 32), plan));
+      wait_issued(single[7], 2);
+      script_pieces(port, wide[0], order);
+      script_pieces(port, wide[1], order);
+      for (int i = 0; i < 7; i++)
+        script_pieces(port, single[i], '{1});
+      script_idle(port, 8);
+      script_pieces(port, single[1], '{0});
+      script_idle(port, gap);
+      script_pieces(port, single[7], '{1});
+      wait_done(single[1]);
+      foreach (single[i])
+        if (i != 1)
+          script_pieces(port, single[i], '{0});
+      script_pieces(port, wide[0], '{0});
+      script_pieces(port, wide[1], '{0});
+      foreach (single[i])
+        wait_done(single[i]);
+      wait_done(wide[0]);
+      wait_done(wide[1]);
+    end
+  endtask
+
   task automatic run_reservation();
     fabric_plan_t plan;
     int unsigned wide[$];
@@ -1232,6 +1622,13 @@ module mattoon_tb;
     end
     foreach (narrow[i])
       unpark(1, narrow[i]);
+    drain();
+    fork
+      reservation_by_position(2);
+      reservation_yield(0);
+      reservation_yield(1);
+      reservation_yield(3);
+    join
     drain();
 
     // heavy split traffic answered in any order
@@ -1326,11 +1723,35 @@ module mattoon_tb;
     wait_cfg_idle();
     u_cfg.ready_permille = 1000;
 
-    // unmatched requests with the standard map: nothing of them reaches the fabric
+    // Windows high in the address map, one at a time. A page compare is split at bit 26 of the
+    // page number, and the upper half set to every other bit, so a request one step of the upper
+    // half outside the base or the limit misses and one a step inside hits, whichever bit of the
+    // bound were wrong. Requests that run from the limit's page into the next one are unmatched,
+    // which holds the compare of the last dword to the same test.
     for (int w = 0; w < WINDOWS; w++)
       set_window(w, 0, 0, 0, 0, '0, 1'b0);
-    standard_windows();
     all_fabrics(fabric_default());
+    for (int w = 0; w < WINDOWS; w++) begin
+      longint upper;
+      upper = 'h2AA_AAAA;
+      set_window(w, (upper - 2) << 26, (upper << 26) | 'h155_5555, 0, 0, port_list(w % 8));
+      wait_cfg_idle();
+      for (int p = 0; p < PORTS; p++) begin
+        void'(push(p, read_at(page(((upper - 3) << 26) | 'h3FF_FFFF) + 1000 + p, 6)));
+        void'(push(p, read_at(page((upper - 2) << 26) + 8 * p, 6)));
+        void'(push(p, read_at(page(((upper - 1) << 26) | 'h2F0_0F0F) + 8 * p, 6)));
+        void'(push(p, write_at(page((upper << 26) | 'h155_5555) + 1000 + p, 6)));
+        void'(push(p, read_at(page((upper << 26) | 'h155_5555) + 1020 + p, 8)));
+        void'(push(p, write_at(page((upper << 26) | 'h155_5555) + 1016 + p, 12)));
+        void'(push(p, read_at(page((upper + 1) << 26) + 8 * p, 6)));
+        void'(push(p, write_at(page((upper + 1) << 26) + 8 * p, 6)));
+      end
+      drain();
+      set_window(w, 0, 0, 0, 0, '0, 1'b0);
+    end
+
+    // unmatched requests with the standard map: nothing of them reaches the fabric
+    standard_windows();
     for (int p = 0; p < PORTS; p++) begin
       void'(push(p, read_at(page('h050) + 8 * p, 4 + p)));
       void'(push(p, write_at(page('h050) + 8 * p, 2)));
@@ -1449,6 +1870,30 @@ module mattoon_tb;
       unpark(2, parked[i]);
     drain();
 
+    // port 2: a read across a 4 KB boundary, whose second piece alone reserves 64 beats, fails on
+    // its first piece before the second piece answers. Fifteen parked split reads make its parent
+    // the sixteenth. The whole reservation must come back with the parent, which the full buffer
+    // at the end of the run needs.
+    plan = plan_default();
+    plan.hold = 1'b1;
+    parked.delete();
+    for (int i = 0; i < 15; i++)
+      parked.push_back(push_planned(2, read_at(page('h200 + 24) + 128 * (i % 8) + 48, 32), plan));
+    plan = plan_default();
+    plan.hold_pieces = 2;
+    plan.error_piece = 0;
+    plan.error_beat = 0;
+    plan.error_status = STATUS_UR;
+    id = push_planned(2, read_at(page('h0FF) + 1020, 1024), plan);
+    wait_issued(id, 2);
+    if (piece_beats(id, 1) != 64)
+      fail($sformatf("test setup: request %0d reserves %0d beats for piece 1, not 64", id, piece_beats(id, 1)));
+    wait_done(id);
+    unpark(2, id);
+    foreach (parked[i])
+      unpark(2, parked[i]);
+    drain();
+
     // random traffic with errors
     for (int p = 0; p < PORTS; p++) begin
       knobs = fabric_default();
@@ -1492,6 +1937,30 @@ module mattoon_tb;
       fabric_knobs[p].hold_np = 1'b0;
       fabric_knobs[p].hold_posted = 1'b0;
     end
+    drain();
+
+    // every parent and every buffer beat is free again after the failures
+    all_fabrics(fabric_default());
+    all_ports_ready(READY_ALWAYS);
+    u_cfg.ready_permille = 1000;
+    fork
+      begin
+        audit_parents(0);
+        fill_buffer(0);
+      end
+      begin
+        audit_parents(1);
+        fill_buffer(1);
+      end
+      begin
+        audit_parents(2);
+        fill_buffer(2);
+      end
+      begin
+        audit_parents(3);
+        fill_buffer(3);
+      end
+    join
     drain();
     check_stats();
   endtask

@@ -218,6 +218,8 @@ package mattoon_ref_model;
     bit           failed;
     logic [2:0]   end_status;
     int           due;                        // dwords released before the failure
+    bit           poison[$];                  // per dword, the poisoned bit of the fabric beat that carried it
+    bit           end_poisoned;               // poisoned bit of an unsplit read's error beat
     int           delivered;                  // dwords given to the port
     int           beats;                      // port beats given
     bit           finished;
@@ -232,6 +234,9 @@ package mattoon_ref_model;
       delivered = 0;
       beats = 0;
       finished = 1'b0;
+      end_poisoned = 1'b0;
+      for (int i = 0; i < int'(hdr.length); i++)
+        poison.push_back(1'b0);
     endfunction
 
     // Issued pieces are common to every window choice still open, so their returns are kept.
@@ -276,14 +281,26 @@ package mattoon_ref_model;
     endfunction
 
     // Returns 0 when the beat belongs to a request that has already failed.
-    function bit fabric_beat(int piece, logic [2:0] status, int count);
+    function bit fabric_beat(int piece, logic [2:0] status, int count, bit poisoned);
       if (failed)
         return 1'b0;
-      if (status != STATUS_SC)
+      if (status != STATUS_SC) begin
+        end_poisoned = poisoned;
         fail(status);
-      else
+      end
+      else begin
+        for (int i = 0; i < count; i++)
+          poison[offset[piece] + sent[piece] + i] = poisoned;
         sent[piece] += count;
+      end
       return 1'b1;
+    endfunction
+
+    // A port beat is poisoned when any fabric beat that supplied one of its dwords was.
+    function void set_poison(ref port_beat_t beat);
+      beat.hdr.poisoned = 1'b0;
+      for (int i = beat.first; i < beat.stop; i++)
+        beat.hdr.poisoned |= poison[i];
     endfunction
 
     // What the port may be given next: a data beat, a closing beat, or, after a failure
@@ -310,19 +327,23 @@ package mattoon_ref_model;
       if (!failed) begin
         data_ok = 1'b1;
         data = data_beat(hdr, delivered, stop, sop, stop == int'(hdr.length));
+        set_poison(data);
         return;
       end
 
       if (stop <= due && delivered < stop) begin
         data_ok = 1'b1;
         data = data_beat(hdr, delivered, stop, sop, 1'b0);
+        set_poison(data);
         return;
       end
       end_ok = 1'b1;
       closing = end_beat(hdr, delivered, sop, end_status, end_status != STATUS_CA);
+      closing.hdr.poisoned = end_poisoned;
       if (delivered < due) begin
         part_ok = 1'b1;
         part = data_beat(hdr, delivered, due, sop, 1'b0);
+        set_poison(part);
       end
     endfunction
 

@@ -109,6 +109,7 @@ package mattoon_scoreboard;
     int           tag_piece[PORTS][256];
     bit           tag_live[PORTS][256];
     longint       tag_retired_tick[PORTS][256];
+    int           tag_retired_slack[PORTS][256];
     bit           tag_retired[PORTS][256];
     int unsigned  unsplit_order[PORTS][$];
     int           seq[PORTS];
@@ -129,12 +130,14 @@ package mattoon_scoreboard;
     longint       timeouts_total;
     int           timeout_ticks;
     int           two_sweeps;
+    int           event_slack;                // ticks an event word may wait behind a stalled cfg_out
 
     function new(real period_ns);
       version = 0;
       update_open = 1'b0;
       timeout_ticks = int'(TIMEOUT_TICKS_RESET);
       two_sweeps = int'($ceil(2.0 * 512.0 * period_ns / 10.0));
+      event_slack = 0;
       for (int p = 0; p < PORTS; p++) begin
         parents_peak[p] = 0;
         reserved_peak[p] = 0;
@@ -163,6 +166,7 @@ package mattoon_scoreboard;
           tag_live[p][t] = 1'b0;
           tag_retired[p][t] = 1'b0;
           tag_retired_tick[p][t] = 0;
+          tag_retired_slack[p][t] = 0;
         end
         seq[p] = 0;
         parents[p] = 0;
@@ -406,7 +410,8 @@ package mattoon_scoreboard;
         if (tag_live[slice][t])
           return $sformatf("tag %h given to request %0d while request %0d still holds it",
                            h.tag, r.id(), tag_owner[slice][t].id());
-        if (tag_retired[slice][t] && tick - tag_retired_tick[slice][t] < longint'(timeout_ticks - 3))
+        if (tag_retired[slice][t] &&
+            tick - tag_retired_tick[slice][t] < longint'(timeout_ticks - 3 - tag_retired_slack[slice][t]))
           return $sformatf("tag %h reused %0d ticks after it timed out, timeout is %0d ticks",
                            h.tag, tick - tag_retired_tick[slice][t], timeout_ticks);
         tag_retired[slice][t] = 1'b0;
@@ -444,8 +449,8 @@ package mattoon_scoreboard;
 
     // FABRIC BEATS
     // Returns 1 when the beat reaches a live piece, so the port may see its data.
-    function bit fabric_beat(int slice, logic [9:0] tag, logic [2:0] status, int offset, int count, longint cycle,
-                             output string err);
+    function bit fabric_beat(int slice, logic [9:0] tag, logic [2:0] status, int offset, int count, bit poisoned,
+                             longint cycle, output string err);
       bench_request r;
       int t;
       int piece;
@@ -465,7 +470,7 @@ package mattoon_scoreboard;
         tag_live[slice][t] = 1'b0;
       if (r.first_fabric_cycle < 0)
         r.first_fabric_cycle = cycle;
-      if (!r.model.fabric_beat(piece, status, count)) begin
+      if (!r.model.fabric_beat(piece, status, count, poisoned)) begin
         late_maybe[slice]++;
         return 1'b0;
       end
@@ -546,7 +551,7 @@ package mattoon_scoreboard;
         return $sformatf("tag %h timed out %0d ticks after its request was accepted, timeout is %0d ticks",
                          fabric_tag, waited, timeout_ticks);
       waited = tick - r.issue_tick[tag_piece[slice][t]];
-      if (waited > longint'(timeout_ticks + two_sweeps + 1 + 4))
+      if (waited > longint'(timeout_ticks + two_sweeps + 1 + 4 + event_slack))
         return $sformatf("tag %h timed out %0d ticks after its piece left, later than %0d ticks, two sweeps and a tick",
                          fabric_tag, waited, timeout_ticks);
 
@@ -557,6 +562,7 @@ package mattoon_scoreboard;
       tag_live[slice][t] = 1'b0;
       tag_retired[slice][t] = 1'b1;
       tag_retired_tick[slice][t] = tick;
+      tag_retired_slack[slice][t] = event_slack;
       if (r.model.is_split())
         r.model.fail(STATUS_CA);
       else begin
