@@ -1,5 +1,7 @@
 include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
+# The timing audit of the routed slice ran past the default time-out of 60 minutes.
+patience = 3
 
 [vars]
 final = "build/slice/final"

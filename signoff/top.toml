@@ -1,5 +1,7 @@
 include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design = "designs/top.json"
+# The top's timing audit took 50 of the default 60 minutes.
+patience = 2
 
 [vars]
 final = "build/top/final"
