@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/checks.mk
 include model/model.mk
+include scripts/checks.mk
 
 STAMP_slice_synth = $(SLICE_RTL) constraints/slice.sdc tools/synth.tcl tools/libraries.tcl
 STAMP_top_synth = $(TOP_RTL) constraints/top.sdc tools/synth.tcl tools/libraries.tcl
@@ -104,5 +105,5 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) own-checks check-floorplan-routed check-ir check-ir-cases $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) own-checks check-floorplan-routed check-ir check-ir-cases check-flat check-flat-cases $(ROUTED_CHECKS) || status=1; \
 	exit $$status

@@ -41,7 +41,9 @@ proc level_drops {level path} {
   }
   set drops {}
   foreach item [dict get $report checks ir items] {
-    set name [dict get $item name]
+    if {![regexp {^drop/(.+)$} [dict get $item name] -> name]} {
+      continue
+    }
     set text [dict get $item text]
     if {![regexp {(-?[0-9.]+) ?%} $text -> percent]} {
       verdict 0 report "$level: ir item $name does not give a drop in percent: $text"
