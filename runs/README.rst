@@ -106,3 +106,83 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 2
      - 96,947
      - ``04-first-routed-slice.rst``
+   * - slice runs 1 to 3, commit 704ff60
+     - slice
+     - GDS
+     - +18.2 to +22.5
+     - 0
+     - +1.9 to -3.1 (layout mode)
+     - 0
+     - 2, then 0
+     - 100,742 to 100,748
+     - ``05-clean-routes.rst``
+   * - top trial 1, fences kept
+     - top
+     - GDS
+     - -58.7
+     - -2,579
+     - -7.6 (layout mode)
+     - 0
+     - 0
+     - 38,770
+     - ``05-clean-routes.rst``
+   * - top trial 2, estimates from extraction rules
+     - top
+     - GDS
+     - -251.3
+     - -1,150
+     - -3.8 (layout mode)
+     - 0
+     - 0
+     - 42,643
+     - ``05-clean-routes.rst``
+   * - top trial 3, repair on extracted wires
+     - top
+     - GDS
+     - +0.7
+     - 0
+     - +10.0 (layout mode)
+     - 0
+     - 0
+     - 43,555
+     - ``05-clean-routes.rst``
+   * - top, ``make final-top`` at commit 7d26b92
+     - top
+     - GDS
+     - +16.6
+     - 0
+     - +7.0 (layout mode)
+     - 0
+     - 0
+     - 42,223
+     - ``06-first-full-signoff.rst``
+   * - first full sign-off, layout of commit 7d26b92
+     - slice
+     - SIGNOFF FAIL: 22 checks pass; slack, clocks, sdc, constrained, exceptions, record open
+     - -99.9 (scan_out[23], func)
+     - -0.1 ns
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 100,742
+     - ``06-first-full-signoff.rst``
+   * - first full sign-off, layout of commit 7d26b92
+     - top
+     - SIGNOFF FAIL: 24 checks pass; drc, clocks, levels, record open
+     - setup met in every mode and corner
+     - 0
+     - met
+     - 0
+     - 0
+     - 42,223
+     - ``06-first-full-signoff.rst``
+   * - slice with setup to scan_out kept, commit e79b85c
+     - slice
+     - GDS, no sign-off run
+     - +9.3
+     - 0
+     - +7.4 (layout mode)
+     - 0
+     - 0
+     - 100,606
+     - ``06-first-full-signoff.rst``

@@ -2,45 +2,59 @@
 
 Mattoon-P2P is the peer-to-peer address steering and completion merge unit of a 128-lane PCIe Gen5 switch. It serves four x16 ports. Each port has a slice, a hardened partition placed four times, which steers request headers through 16 programmable windows onto the fabric, splits them at window and interleave boundaries, and merges the completions of split reads back into address order through an 8 KB merge buffer. The top level holds the configuration unit, tag-release collection and a 1,024-tag completion timeout tracker. The target is ASAP7 at 1.0 GHz with 32 SRAMs.
 
-![Placed slice](doc/images/slice_place.png)
+![Routed top](doc/images/top_routed.png)
 
-The placed slice (245.8 x 189.5 um, made by `make pictures`): the two merge-buffer banks stand in columns on the west and east sides, the tag-table and parent-state register files along the north edge. The placed top is in `doc/images/top_place.png`.
+The routed top (1,083.0 x 198.2 um, `make pictures-routed`): the top's own logic and the tracker SRAMs at the west end, then the four slices with the relay channels between them. The routed slice is in `doc/images/slice_routed.png`, the placed ones in `doc/images/slice_place.png` and `doc/images/top_place.png`.
 
 ## Status
 
-The RTL, testbench, models, constraints and the layout flow through placement are in place at both levels, at full size, and CI runs them. The stages after placement (clock tree, routing, fill, GDS) are committed as a trial outside CI. They took the slice to GDS once, and one full sign-off run was made on that layout. Nothing is signed off. Figures come from commit dbcc74e unless a row says otherwise.
+Both levels go through every stage to GDS with no router marker, and each has had a full sign-off run. Nothing is signed off yet. The RTL is frozen at commit f1ecb2c (see `doc/plan.rst`, RTL freeze). Figures come from the layout of commit 7d26b92 and the sign-off runs named in each row; the run records are in `runs/`. The SRAMs have typical views only, so every slack on a path through one, and the power and IR drop, are estimates.
+
+Sign-off, one full run a level on those layouts (run record *First full sign-off*):
+
+| check group | slice | top |
+|---|---|---|
+| bench, coverage, mutants | pass: 15/15 runs through the top, lines and branches over 99%, 30 of 30 and 19 of 20 mutants | pass: 16/16, 27 of 30 and 19 of 20 mutants (the run failed only on a pending row that it no longer needed) |
+| rtl, equiv, gatesim, structure, crossings | pass | pass |
+| placement, macros, grid, routing, drc, lvs | pass; DRC on 95 of the die's 475 windows | placement, macros, grid, routing and lvs pass; drc fails two rules of the grid's via stacks, 1,639 markers of M6 wider than 640 nm and 305 of V7 enclosure by M7, on 436 of 2,180 windows |
+| power, ir | pass | pass |
+| slack, corners, parasitics, electrical | slack fails one item: output setup of `scan_out[23]` in func mode at SS, -99.9 ps; the rest pass | pass, 42 of 42 slack items |
+| clocks, sdc, constrained, exceptions | error: the timer's audit did not finish within the 60 minutes allowed | clocks fails: clock slew at TT 66.4 ps against 60 on 34 pins of relay 1's gated broadcast registers; sdc, constrained and exceptions pass |
+| verdict | SIGNOFF FAIL: 22 checks pass; slack, clocks, sdc, constrained, exceptions and record open | SIGNOFF FAIL: 24 checks pass; drc, clocks, levels and record fail, mutants failed only on a pending row since removed, the beat-rate goal is open |
+
+Targets against measured results:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, `clk_core` | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +49 ps, top +36 ps after placement, ideal clocks; the routed slice trial passes setup in every mode and corner | run records *Slice placement*, *Top placement*, *First routed slice* |
-| hold at SS and FF | met | routed slice trial: -9.6 ps at FF, 74 endpoints on `fab_cpl_data` inputs | *First routed slice* |
+| setup at SS, `clk_core` | 1.0 GHz, 5% OCV, 30 ps uncertainty | sign-off: every slack item passes at both levels except the slice's `scan_out[23]` (-99.9 ps, func); layout: slice +22.5 ps, top +16.6 ps | *First full sign-off* |
+| hold at SS and FF | met | sign-off: met at both levels in both modes | *First full sign-off* |
 | header rate | 995 permille or more | 1000 | bench `workload`, seed 1 |
 | completion beat rate | 995 permille or more | 982, missed (1000 with in-order completions) | bench `workload`, seed 1 |
 | header latency | 6 cycles at most | 5 | bench `latency` |
 | completion latency | 8 cycles at most | 5 | bench `latency` |
-| slice utilization | 46% at the start | 46.0% at floorplan, 47.4% placed | *Slice placement* |
-| channels between slices | 12 um at most | 11.7 um | *Top placement* |
-| SLVT share | 32% of cells at most | 3.8% of the placed slice, 1.5% of the placed top | `make check-vt` |
-| static IR drop | 3% per rail, 0.8% slice and 2.2% top | not run | |
-| global routing overflow | zero | not run in the committed flow | |
-| slice size | about 28,000 cells; sign-off allows 84,000 synthesized | 82,122 synthesized, 89,239 placed | *First synthesis of the slice*, *Slice placement* |
-| top size | about 10,000 cells; sign-off allows 30,000 synthesized | 18,727 synthesized, 23,173 placed | *Top placement* |
-| mutants, slice draw | 26 of 30 and 14 of 20 control | 30 of 30 and 19 of 20 | `make ci` |
-| mutants, top draw | 26 of 30 and 14 of 20 control | 23 of 30 and 12 of 20, missed | `make ci` trial at commit dbcc74e |
-| sign-off | SIGNOFF PASS at both levels | not passed; open items in `signoff/pending` | |
+| slice utilization | 46% at the start | 46.0% at floorplan, 47.8% placed | *Clean routes at both levels* |
+| channels between slices | 12 um at most | 11.718 um on the routed top | `make check-floorplan-routed` |
+| SLVT share | 32% of cells at most | slice 5.25%, top 17.3%, whole block 6.4% of routed cells | `scripts/vt_mix.tcl` on the routed DEFs |
+| static IR drop | 3% per rail, shared 0.8% slice and 2.2% top | VDD 0.80% slice + 1.86% top = 2.66%; VSS 0.77% + 1.80% = 2.57% (estimates: the SRAMs' power is the specification's figure) | *First full sign-off*, `make check-ir` |
+| global routing overflow | zero | zero at both levels | *Clean routes at both levels* |
+| router markers | none | none at either level; sign-off's routing check passes at both levels | *First full sign-off* |
+| slice size | about 28,000 cells; sign-off allows 84,000 synthesized | 82,122 synthesized, 100,742 routed | *First synthesis of the slice* |
+| top size | about 10,000 cells; sign-off allows 30,000 synthesized | 18,727 synthesized, 42,223 routed | *First full sign-off* |
+| scan shift, every chain | passes | 24 of 24 slice chains and 102 of 102 top chains on the routed netlists | `make check-scan-slice`, `make check-scan-top` with the routed netlists |
+| no control output unknown after reset | passes | 36 of 36 on the routed netlists of both levels | `make check-xprop-placed` with the routed netlists |
+| flat timing across the hierarchy | met | all 65 items pass: setup +1.8 ps func SS, hold +9.2 ps func FF, port-register skew within +27.1 ps of the mean (limit 30 ps) | `make check-flat` on the routed layouts |
+| sign-off | SIGNOFF PASS at both levels | not passed; open items in `signoff/pending` | *First full sign-off* |
 
-The slice is about three times the specification's cell estimate. The 512-bit completion datapath needs a receive queue, four stage registers, the realign carry, the release queue and an output skid register, which with the windows and the non-posted queue come to about 21,900 flops. The synthesized count stays under sign-off's ceiling of 1.5 times the planned 56,000 cells. The specification asks for the window count between 12 and 24 that comes nearest 28,000 placed cells, which would be 12; we kept 16, because each window moves only about 750 cells and 12 would leave the slice near 86,000.
-
-The project's own checks pass on the placed design: the scan shift through all 24 chains of the slice and all 102 chains of the top, the four-state reset check of every control output on the RTL and on the placed netlists, and the Vt mix. Each has bad inputs in `tests/cases/` that it fails on.
+The slice is about three times the specification's cell estimate. The 512-bit completion datapath needs a receive queue, four stage registers, the realign carry, the release queue and an output skid register, which with the windows and the non-posted queue come to about 21,900 flops. The synthesized count stays under sign-off's ceiling. The specification asks for the window count between 12 and 24 that comes nearest 28,000 placed cells, which would be 12; we kept 16, because each window moves only about 750 cells and 12 would leave the slice near 97,700 routed cells.
 
 ### Open
 
+- The slice misses output setup on `scan_out[23]` by 99.9 ps in func mode: the layout mode had dropped the 1 GHz setup to `scan_out`, but a chain's last register drives it in func mode too. The layout mode keeps that setup since commit e79b85c. A slice built with it closed with +9.3 ps in the layout's own timing, but neither it nor a top on its views has had a sign-off run.
 - The completion beat rate is 982 permille with split reads answered out of order: a buffer write can leave an output cycle empty that a drained beat does not fill in time.
-- The top's mutant draw, which spans the slices' modules, is below its bars: 14 survivors need better tests.
-- The stages after placement are not in CI and have not yet been run from a clean checkout. The first full sign-off of the routed slice failed on hold at the fabric completion inputs, 185 ports with no buffer, nets of the spare tie cells without parasitics, and a name clash that stopped the netlist-based checks (since mended in the flow).
-- A trial also routed the top on the routed slice's views (`make final-top`, 39,944 cells). It missed setup by 84.6 ps and hold by 43 ps at SS and 42 ps at FF in the flow's own report, mostly because the relay registers lost their channel fences at the scan swap and spread along the port bands. It has had no sign-off run. The IR drop of either level and flat timing across the hierarchy have not been run.
-- Detailed routing still leaves DRC markers at both levels (4 in the slice, 4 at the top plus 220 supply markers the router does not count), from abutting macros and one tag-table pin. The route stage then stops, so `make final-slice` and `make final-top` do not yet finish without help.
-- RTL freeze has not been declared.
+- The slice's timing audit (clocks, sdc, constrained, exceptions) did not finish within sign-off's 60-minute time-out; the configuration now allows three times that, not yet run. CI's early run passes sdc, constrained and exceptions on the placed slice at every landing. The top's clock slew at TT is 66.4 ps against 60 on 34 clock pins of relay 1's gated broadcast registers, whose branch runs the length of the channel. Neither level's figures are recorded in `runs/signoff.csv` yet, which the record check needs.
+- `make signoff` has not run from a clean clone to the end. A clean clone of commit b25c5a2 rebuilt the slice to GDS with the same DEF, byte for byte, as the working build, and its sign-off runs were stopped before they finished, one of them by the machine running out of memory with two sign-off runs at once.
+- The top's power grid breaks two DRC rules at its via stacks from the M5 straps to M8: an M6 pad as tall as the 1.6 um M8 strap against a 640 nm limit, and V7 enclosure by M7. The stacks need a narrower via array where they cross.
+- Known weaknesses of the frozen RTL are listed in `doc/plan.rst` (RTL freeze) and in the interface note.
 
 ## Building
 
@@ -48,11 +62,11 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing: lock, design, bench and mutants through sign-off, the slice's flow through placement with its equivalence proof, the early sign-off of both levels and the floorplan check |
+| `make ci` | the checks of every landing: lock, design, bench, coverage and mutants through sign-off, the slice's flow through placement with its equivalence proof, the early sign-off of both levels, the floorplan check and the project's own checks on the placed design |
 | `make bench` | every testbench run in the simulator (`tb/run.sh`) |
-| `make model` | the two Murphi models, outside CI |
-| `make layout-slice`, `make layout-top` | synthesis and layout through placement |
-| `make signoff` | every level rebuilt and signed off |
+| `make model` | the Murphi models, outside CI |
+| `make final-slice`, `make final-top` | each level to GDS, with its netlist, parasitics and the slice's timing views |
+| `make signoff` | every level rebuilt to GDS and signed off, then the project's own checks on the routed design (about three hours) |
 
 CI runs `.ci/run`, which calls `make ci`.
 
@@ -64,9 +78,9 @@ CI runs `.ci/run`, which calls `make ci`.
 | `tb/` | the top-level testbench and its reference model |
 | `model/` | Murphi models of the merge protocol and the parent-state pipeline |
 | `constraints/` | SDC of both levels, by clock and interface, for the modes func and shift |
-| `flow/` | layout scripts, one per stage, and the committed pin orders |
+| `flow/` | layout scripts, one per stage, the committed pin orders and the top's bump writer |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; the locked limits |
 | `doc/` | the plan, the interface note, integration notes and the review table |
 | `runs/` | run records |
-| `tools/` | tool-specific scripts and make includes |
-| `scripts/`, `tests/cases/` | the floorplan and scan check and its failing cases |
+| `tools/` | tool-specific scripts, hooks and make includes |
+| `scripts/`, `tests/cases/` | the project's own checks and the bad inputs that each must fail on |
