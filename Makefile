@@ -10,6 +10,16 @@ build/stamps/%.sha: FORCE
 	@sha256sum $(STAMP_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# BAD INPUTS
+# $(call judge_case,report) judges one bad input after its run, from the
+# shell variables name, expected and result: it passes only when the check
+# failed on the item that the case names.
+judge_case = if [ -n "$$expected" ] && [ $$result -ne 0 ] && grep -q "^FAIL $$expected " $(1); then \
+    echo "PASS $$name fails on '$$expected' as it must"; \
+  else \
+    echo "FAIL $$name did not fail on '$$expected' (exit $$result, report $(1))"; status=1; \
+  fi
+
 include tools/tools.mk
 include tools/layout.mk
 include tools/checks.mk
@@ -75,11 +85,7 @@ check-ir-cases:
 	  expected=$$(sed -n 's/^# expect: *//p' $$file); \
 	  tclsh scripts/ir_total.tcl $(IR_REPORTS) -case $$file > build/checks/cases/$$name.txt 2>&1; \
 	  result=$$?; \
-	  if [ -n "$$expected" ] && [ $$result -ne 0 ] && grep -q "^FAIL $$expected " build/checks/cases/$$name.txt; then \
-	    echo "PASS $$name fails on '$$expected' as it must"; \
-	  else \
-	    echo "FAIL $$name did not fail on '$$expected' (exit $$result)"; status=1; \
-	  fi; \
+	  $(call judge_case,build/checks/cases/$$name.txt); \
 	done; exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -40,11 +40,7 @@ check-flat-cases:
 	  set -- $${session:-func SS}; \
 	  $(call flat_timing,$$work,-modes $$1 -corners $$2 -case $$file) > $$work.txt 2>&1; \
 	  result=$$?; \
-	  if [ -n "$$expected" ] && [ $$result -ne 0 ] && grep -q "^FAIL $$expected " $$work.txt; then \
-	    echo "PASS $$name fails on '$$expected' as it must"; \
-	  else \
-	    echo "FAIL $$name did not fail on '$$expected' (exit $$result, report $$work.txt)"; status=1; \
-	  fi; \
+	  $(call judge_case,$$work.txt); \
 	done; \
 	if [ $$status -eq 0 ]; then echo "FLAT CASES PASS: every case failed as expected"; \
 	else echo "FLAT CASES FAIL: some case did not fail as expected"; fi; \
