@@ -83,11 +83,7 @@ check-own-cases: $(SLICE_LAYOUT)/8_place.odb $(TOP_LAYOUT)/8_place.odb build/sim
 	    vt_*) $(call vt_mix,$(SLICE_LAYOUT)/8_place.def,-case $$file) > $$work.txt 2>&1 ;; \
 	  esac; \
 	  result=$$?; \
-	  if [ -n "$$expected" ] && [ $$result -ne 0 ] && grep -q "^FAIL $$expected " $$work.txt; then \
-	    echo "PASS $$name fails on '$$expected' as it must"; \
-	  else \
-	    echo "FAIL $$name did not fail on '$$expected' (exit $$result, report $$work.txt)"; status=1; \
-	  fi; \
+	  $(call judge_case,$$work.txt); \
 	done; \
 	if [ $$status -eq 0 ]; then echo "OWN CASES PASS: every case failed as expected"; \
 	else echo "OWN CASES FAIL: some case did not fail as expected"; fi; \
