@@ -338,6 +338,14 @@ module mattoon_tb;
     end
   endtask
 
+  // Parked reads let go together, then each awaited to its end.
+  task automatic finish_parked(int port, int unsigned ids[$]);
+    foreach (ids[i])
+      unpark(port, ids[i]);
+    foreach (ids[i])
+      wait_done(ids[i]);
+  endtask
+
   task automatic wait_done(int unsigned id, int limit = 4000);
     int waited;
     waited = 0;
@@ -482,10 +490,7 @@ module mattoon_tb;
     for (int i = 0; i < FABRIC_TAGS; i++)
       ids.push_back(push_planned(port, read_at(page('h100 + 4 * port) + 64 * (i % 16) + 3, 5), plan));
     wait_issued(ids[$], 1, 4000);
-    foreach (ids[i])
-      unpark(port, ids[i]);
-    foreach (ids[i])
-      wait_done(ids[i]);
+    finish_parked(port, ids);
   endtask
 
   // Twice over, so that a parent given out once and never freed shows in the second round.
@@ -502,10 +507,7 @@ module mattoon_tb;
       if (sb.parents[port] != PARENTS)
         fail($sformatf("slice %0d holds %0d split reads, expected all %0d parents in use", port, sb.parents[port],
                        PARENTS));
-      foreach (ids[i])
-        unpark(port, ids[i]);
-      foreach (ids[i])
-        wait_done(ids[i]);
+      finish_parked(port, ids);
     end
   endtask
 
@@ -878,10 +880,7 @@ module mattoon_tb;
       parked.push_back(push_planned(port, read_at(page('h208 + 4 * port) + 128 * (k % 8) + 48, 32), plan));
       wait_issued(parked[$], 2);
     end
-    foreach (parked[i])
-      unpark(port, parked[i]);
-    foreach (parked[i])
-      wait_done(parked[i]);
+    finish_parked(port, parked);
   endtask
 
   // Two parked reads leave 68 beats in the buffer, which a slice with no read going on spreads
