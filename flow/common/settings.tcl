@@ -56,6 +56,9 @@ set setup_margin 0
 # at exactly 0 ps and sign-off then read 15 ps less, so the last repair keeps
 # some slack in hand.
 set routed_setup_margin 20                ;# ps
+set closing_repair 0                      ;# a last repair on the routed database
+set port_buffer_reach 2.0                 ;# um from its pin, for the closing repair
+set hold_spare 40                          ;# ps of hold slack on a hold buffer that is taken out
 
 # GLOBAL ROUTE
 # Capacity kept back for the detailed router, more on the layers that reach

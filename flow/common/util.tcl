@@ -342,3 +342,105 @@ proc is_register {master_name} {
   lassign [cell_family $master_name] family
   return [regexp {^(DFF|SDF|DHL|DLL)} $family]
 }
+
+# ROUTING VIOLATIONS
+# Markers of a violation report, each as its box in microns and the signal
+# nets that it names.
+proc route_markers {report} {
+  set handle [open $report r]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $entry] {
+      if {$name ni {VDD VSS}} {
+        lappend nets $name
+      }
+    }
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $entry -> x0 y0 x1 y1]} {
+      error "a marker in [file tail $report] has no box"
+    }
+    lappend markers [list [list $x0 $y0 $x1 $y1] $nets]
+  }
+  return $markers
+}
+
+# Signal nets with a pin within reach of a box, macro pins included.
+proc nets_near {box reach} {
+  lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
+  set reach [dbu $reach]
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_box [$inst getBBox]
+    if {[$inst_box xMax] < $x0 - $reach || [$inst_box xMin] > $x1 + $reach ||
+        [$inst_box yMax] < $y0 - $reach || [$inst_box yMin] > $y1 + $reach} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin xMax] >= $x0 - $reach && [$pin xMin] <= $x1 + $reach &&
+          [$pin yMax] >= $y0 - $reach && [$pin yMin] <= $y1 + $reach} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# Detailed routing with repair rounds. The nets that a marker names, and
+# those with pins close by, lose their wires and are routed again, for a few
+# rounds at most: a fresh start round them has closed knots at macro pins
+# that the router's own rounds left. Markers between fixed shapes alone name
+# no net and end the rounds. The count of markers left is returned.
+proc route_with_repair {options report} {
+  set block [ord::get_db_block]
+  detailed_route {*}$options
+  set markers [route_markers $report]
+  for {set round 1} {[llength $markers] > 0 && $round <= $::route_repair_rounds} {incr round} {
+    set names {}
+    foreach marker $markers {
+      lassign $marker box named
+      if {[llength $named] > 0} {
+        lappend names {*}$named {*}[nets_near $box $::route_repair_reach]
+      }
+    }
+    set ripped 0
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    puts "repair round $round: [llength $markers] violations, wires of $ripped nets removed"
+    if {$ripped == 0} {
+      break
+    }
+    detailed_route {*}$options
+    set markers [route_markers $report]
+  }
+  return [llength $markers]
+}
+
+# The next drive of a cell's family in the same threshold flavour, or an
+# empty string at the strongest.
+proc stronger_cell {name} {
+  if {![regexp {^(.*x)(\d+)(f?_ASAP7_75t_\w+)$} $name -> family drive rest]} {
+    return ""
+  }
+  set best ""
+  foreach master [get_lib_cells ${family}*[string range $rest [string first _ $rest] end]] {
+    set candidate [get_name $master]
+    if {[regexp "^[string map {. \\.} $family](\\d+)f?_" $candidate -> other] && $other > $drive
+        && ($best eq "" || $other < $best_drive)} {
+      set best $candidate
+      set best_drive $other
+    }
+  }
+  return $best
+}

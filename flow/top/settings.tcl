@@ -45,3 +45,4 @@ set max_routing_layer M7
 # CLOCK TREE AND REPAIR
 set released_fences relay_channel_*      ;# relay fences, once the relays are placed
 set hold_margin 10                        ;# ps
+set closing_repair 1
