@@ -241,16 +241,19 @@ bumps: $(TOP_FINAL_LAYOUT)/3_pdn.odb $(SLICE_FINAL)/mattoon_slice.def
 
 # ROUTED CHECK
 # The floorplan and scan check of CI, run again on the routed DEFs of both
-# levels by the full sign-off.
+# levels by the full sign-off, for either revision.
+ROUTED_SLICE_DEF ?= $(SLICE_FINAL)/mattoon_slice.def
+ROUTED_TOP_DEF ?= $(TOP_FINAL)/mattoon_p2p.def
+
 .PHONY: check-floorplan-routed
-check-floorplan-routed: $(SLICE_FINAL)/mattoon_slice.def $(TOP_FINAL)/mattoon_p2p.def
+check-floorplan-routed: $(ROUTED_SLICE_DEF) $(ROUTED_TOP_DEF)
 	@status=0; \
-	$(slice_layout_env) CHECK_STAGE=placed CHECK_DEF=$(SLICE_FINAL)/mattoon_slice.def $(OPENROAD) -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(SLICE_FINAL)/check_floorplan.txt 2>&1 || status=1; \
-	grep -E '^(FAIL|NOTE)|^Error' $(SLICE_FINAL)/check_floorplan.txt; tail -1 $(SLICE_FINAL)/check_floorplan.txt; \
-	$(top_final_layout_env) CHECK_STAGE=placed CHECK_DEF=$(TOP_FINAL)/mattoon_p2p.def $(OPENROAD) -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(TOP_FINAL)/check_floorplan.txt 2>&1 || status=1; \
-	grep -E '^(FAIL|NOTE)|^Error' $(TOP_FINAL)/check_floorplan.txt; tail -1 $(TOP_FINAL)/check_floorplan.txt; \
+	$(slice_layout_env) CHECK_STAGE=placed CHECK_DEF=$(ROUTED_SLICE_DEF) $(OPENROAD) -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(dir $(ROUTED_SLICE_DEF))check_floorplan.txt 2>&1 || status=1; \
+	grep -E '^(FAIL|NOTE)|^Error' $(dir $(ROUTED_SLICE_DEF))check_floorplan.txt; tail -1 $(dir $(ROUTED_SLICE_DEF))check_floorplan.txt; \
+	$(top_final_layout_env) CHECK_STAGE=placed CHECK_DEF=$(ROUTED_TOP_DEF) $(OPENROAD) -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(dir $(ROUTED_TOP_DEF))check_floorplan.txt 2>&1 || status=1; \
+	grep -E '^(FAIL|NOTE)|^Error' $(dir $(ROUTED_TOP_DEF))check_floorplan.txt; tail -1 $(dir $(ROUTED_TOP_DEF))check_floorplan.txt; \
 	exit $$status
 
 # ROUTED PICTURES
