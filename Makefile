@@ -77,11 +77,11 @@ own-checks: check-scan-slice check-scan-top check-xprop check-xprop-placed check
 # The slice's drop comes on top of the top's, so the check adds each rail's
 # two figures from the sign-off reports and holds the sum to 3%. Each case in
 # tests/cases/ir_*.tcl must make it fail on the rail that it names.
-IR_REPORTS = -slice build/signoff/slice/report.json -top build/signoff/top/report.json
+IR_REPORTS ?= -slice build/signoff/slice/report.json -top build/signoff/top/report.json
 
 check-ir:
-	@mkdir -p build/checks
-	set -o pipefail; tclsh scripts/ir_total.tcl $(IR_REPORTS) | tee build/checks/ir_total.txt
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; tclsh scripts/ir_total.tcl $(IR_REPORTS) | tee $(CHECKS_BUILD)/ir_total.txt
 
 check-ir-cases:
 	@mkdir -p build/checks/cases; status=0; \
@@ -98,23 +98,71 @@ ci: tools-present function-slice function-top early-slice early-top equiv-placed
   own-checks
 
 # FULL SIGN-OFF
-# Both levels are rebuilt to GDS and signed off, the slice first, since the
-# top takes the slice's run for its power and its levels check. The project's
-# own checks then run on the routed netlists and DEFs. Every part runs,
-# whatever the verdict of another, and the target fails if any part failed.
+# Every level of both revisions is rebuilt to GDS and signed off, one run at a
+# time, because a slice run alone peaks near 12.5 GB: the base slice and top,
+# then the ECO slice and top, each top after the slice whose report it reads.
+# A level whose inputs are as at its last finished run keeps that run, so a
+# stopped sign-off resumes at the first level that has not finished. The
+# project's own checks then run on the routed results of both revisions.
+# Every part runs, whatever the verdict of another, and the target fails if
+# any part failed.
+SIGNOFF_LEVEL = scripts/signoff_level.sh
+SOURCES := $(shell git ls-files rtl tb designs constraints model)
+SLICE_SIGNOFF_INPUTS = signoff/slice.toml signoff/slice.limits.toml $(SOURCES) $(SLICE_NETLIST) \
+  $(SLICE_FINAL)/mattoon_slice.def $(SLICE_FINAL)/mattoon_slice.gds
+TOP_SIGNOFF_INPUTS = signoff/top.toml signoff/top.limits.toml signoff/top_bumps.toml $(SOURCES) $(TOP_NETLIST) \
+  $(TOP_FINAL)/mattoon_p2p.def $(TOP_FINAL)/mattoon_p2p.gds $(SLICE_VIEWS) build/signoff/slice.inputs
+SLICE_ECO_SIGNOFF_INPUTS = signoff/slice_eco.toml signoff/slice.limits.toml $(SOURCES) $(ECO_PATCHES) \
+  $(ECO_SLICE_SYNTH)/mattoon_slice.v $(ECO_SLICE_FINAL)/mattoon_slice.def $(ECO_SLICE_FINAL)/mattoon_slice.gds \
+  $(SLICE_FINAL)/mattoon_slice.def
+TOP_ECO_SIGNOFF_INPUTS = signoff/top_eco.toml signoff/top.limits.toml signoff/top_bumps.toml $(SOURCES) $(ECO_PATCHES) \
+  $(ECO_TOP_SYNTH)/mattoon_p2p.v $(ECO_TOP_FINAL)/mattoon_p2p.def $(ECO_TOP_FINAL)/mattoon_p2p.gds $(ECO_SLICE_VIEWS) \
+  $(TOP_FINAL)/mattoon_p2p.def build/signoff/slice_eco.inputs
+
+.PHONY: signoff-slice-eco signoff-top-eco own-checks-routed own-checks-eco
+
+signoff-slice: final-slice
+	$(SIGNOFF_LEVEL) slice signoff/slice.toml $(SLICE_SIGNOFF_INPUTS)
+
+signoff-top: final-top
+	$(SIGNOFF_LEVEL) top signoff/top.toml $(TOP_SIGNOFF_INPUTS)
+
+signoff-slice-eco: eco-slice synth-eco-slice
+	$(SIGNOFF_LEVEL) slice_eco signoff/slice_eco.toml $(SLICE_ECO_SIGNOFF_INPUTS)
+
+signoff-top-eco: eco-top synth-eco-top
+	$(SIGNOFF_LEVEL) top_eco signoff/top_eco.toml $(TOP_ECO_SIGNOFF_INPUTS)
+
+# OWN CHECKS ON THE ROUTED REVISIONS
 ROUTED_CHECKS = CHECK_SLICE_NETLIST=$(SLICE_FINAL)/mattoon_slice.v CHECK_SLICE_CHAINS=$(SLICE_LAYOUT)/9_cts.chains \
   CHECK_TOP_NETLIST=$(TOP_FINAL)/mattoon_p2p.v CHECK_TOP_CHAINS=$(TOP_FINAL_LAYOUT)/9_cts.chains \
   VT_DEFS="$(SLICE_FINAL)/mattoon_slice.def $(TOP_FINAL)/mattoon_p2p.def"
+ECO_CHECKS = CHECKS_BUILD=$(ECO_BUILD)/checks FLAT_BUILD=$(ECO_BUILD)/checks/flat \
+  CHECK_SLICE_NETLIST=$(ECO_SLICE_FINAL)/mattoon_slice.v CHECK_SLICE_CHAINS=$(ECO_SLICE_LAYOUT)/9_cts.chains \
+  CHECK_TOP_NETLIST=$(ECO_TOP_FINAL)/mattoon_p2p.v CHECK_TOP_CHAINS=$(TOP_FINAL_LAYOUT)/9_cts.chains \
+  VT_DEFS="$(ECO_SLICE_FINAL)/mattoon_slice.def $(ECO_TOP_FINAL)/mattoon_p2p.def" \
+  IR_REPORTS="-slice build/signoff/slice_eco/report.json -top build/signoff/top_eco/report.json" \
+  FLAT_SLICE_NETLIST=$(ECO_SLICE_FINAL)/mattoon_slice.v FLAT_SLICE_SPEF=$(ECO_SLICE_FINAL)/mattoon_slice.spef \
+  FLAT_TOP_NETLIST=$(ECO_TOP_FINAL)/mattoon_p2p.v FLAT_TOP_SPEF=$(ECO_TOP_FINAL)/mattoon_p2p.spef \
+  ROUTED_SLICE_DEF=$(ECO_SLICE_FINAL)/mattoon_slice.def ROUTED_TOP_DEF=$(ECO_TOP_FINAL)/mattoon_p2p.def
 
-signoff-slice: final-slice
-	signoff run signoff/slice.toml
+own-checks-routed:
+	$(MAKE) own-checks check-floorplan-routed check-ir check-ir-cases check-flat check-flat-cases $(ROUTED_CHECKS)
 
-signoff-top: final-top
-	signoff run signoff/top.toml
+# The ECO revision takes the same checks on its own netlists, DEFs and
+# reports, and the cell count, the routed equivalence and the comparison's
+# bad inputs of its own.
+own-checks-eco:
+	$(MAKE) check-scan-slice check-scan-top check-xprop-placed check-vt check-floorplan-routed check-ir check-flat \
+	  $(ECO_CHECKS)
+	$(MAKE) check-eco-diff check-eco-diff-cases equiv-routed-eco-slice
 
 signoff:
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) own-checks check-floorplan-routed check-ir check-ir-cases check-flat check-flat-cases $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) signoff-slice-eco || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
+	$(MAKE) own-checks-routed || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status

@@ -56,3 +56,22 @@ check-eco-diff-cases: $(ECO_SLICE_FINAL)/mattoon_slice.def
 	  result=$$?; \
 	  $(call judge_case,$(ECO_BUILD)/checks/cases/$$name.txt); \
 	done; exit $$status
+
+# ECO TOP
+# The base top stands as it is, with the ECO slice in place of the base
+# slice. The ECO keeps the slice's outline, pins and abstract, which the rule
+# compares, so the top's cells, tree and wiring need no change and only the
+# GDS is merged again. Should the abstracts differ, the top must be laid out
+# again on the ECO views, and the rule stops.
+ECO_TOP_FINAL := $(ECO_BUILD)/top/final
+
+$(ECO_TOP_FINAL)/mattoon_p2p.def: $(TOP_FINAL)/mattoon_p2p.def $(ECO_SLICE_VIEWS)
+	cmp $(SLICE_FINAL)/mattoon_slice.lef $(ECO_SLICE_FINAL)/mattoon_slice.lef
+	mkdir -p $(@D)/logs
+	cp $(addprefix $(TOP_FINAL)/mattoon_p2p.,def v spef odb) $(@D)/
+$(ECO_TOP_FINAL)/mattoon_p2p.v $(ECO_TOP_FINAL)/mattoon_p2p.spef $(ECO_TOP_FINAL)/mattoon_p2p.odb: $(ECO_TOP_FINAL)/mattoon_p2p.def ;
+$(ECO_TOP_FINAL)/mattoon_p2p.gds: $(ECO_TOP_FINAL)/mattoon_p2p.def $(ECO_SLICE_FINAL)/mattoon_slice.gds flow/common/gds.py
+	$(call stream_gds,mattoon_p2p,$(@D)/logs/gds.log,--lef $(ECO_SLICE_FINAL)/mattoon_slice.lef --gds $(ECO_SLICE_FINAL)/mattoon_slice.gds)
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP_FINAL)/mattoon_p2p.gds
