@@ -276,3 +276,43 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 0
      - 100,128
      - ``12-closing-slice-signoff.rst``
+   * - top, port buffers held after placement (attempt A)
+     - top
+     - GDS
+     - -11.2
+     - -22.5
+     - +2.6
+     - 0
+     - 0
+     - 45,012
+     - ``13-top-closing-repair.rst``
+   * - top, A and a buffer before each slice clock pin (attempt B)
+     - top
+     - GDS
+     - -12.6
+     - -39.6
+     - -8.4
+     - 0
+     - 0
+     - 44,004
+     - ``13-top-closing-repair.rst``
+   * - top, slice halo of 0.27 um on the port edges (attempt C)
+     - top
+     - global route, stopped
+     - -541.3
+     - -
+     - -88.8
+     - 0
+     - -
+     - 49,103
+     - ``13-top-closing-repair.rst``
+   * - top, closing repair of commit 32f1849 on the routed top of a2aed87 (attempt G)
+     - top
+     - GDS; slack and electrical at sign-off
+     - +6.0 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - 43,717
+     - ``13-top-closing-repair.rst``
