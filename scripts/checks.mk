@@ -45,3 +45,18 @@ check-flat-cases:
 	if [ $$status -eq 0 ]; then echo "FLAT CASES PASS: every case failed as expected"; \
 	else echo "FLAT CASES FAIL: some case did not fail as expected"; fi; \
 	exit $$status
+
+# HAND-OFF INPUTS
+# Each case in tests/cases/handoff_*.tcl must make the input check of the base
+# slice's hand-off fail on the item that it names.
+.PHONY: check-handoff-cases
+check-handoff-cases:
+	@mkdir -p build/checks/cases; status=0; \
+	for file in tests/cases/handoff_*.tcl; do \
+	  name=$$(basename $${file%.*}); \
+	  expected=$$(sed -n 's/^# expect: *//p' $$file); \
+	  $(TCLSH) scripts/handoff_inputs.tcl -level slice -def $(SLICE_FINAL)/mattoon_slice.def \
+	    -report build/signoff/slice/report.json -case $$file $(handoff_inputs.base.slice) > build/checks/cases/$$name.txt 2>&1; \
+	  result=$$?; \
+	  $(call judge_case,build/checks/cases/$$name.txt); \
+	done; exit $$status
