@@ -29,6 +29,7 @@ include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/handoff.mk
 
 STAMP_slice_synth = $(SLICE_RTL) constraints/slice.sdc tools/synth.tcl tools/libraries.tcl
 STAMP_top_synth = $(TOP_RTL) constraints/top.sdc tools/synth.tcl tools/libraries.tcl
@@ -44,6 +45,7 @@ help:
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make bench-eco every testbench run on the ECO revision"
 	@echo "make signoff   every level rebuilt and signed off (hours)"
+	@echo "make handoff   hand-off views of both revisions in build/handoff"
 
 # TESTBENCH
 bench:
@@ -147,7 +149,8 @@ ECO_CHECKS = CHECKS_BUILD=$(ECO_BUILD)/checks FLAT_BUILD=$(ECO_BUILD)/checks/fla
   ROUTED_SLICE_DEF=$(ECO_SLICE_FINAL)/mattoon_slice.def ROUTED_TOP_DEF=$(ECO_TOP_FINAL)/mattoon_p2p.def
 
 own-checks-routed:
-	$(MAKE) own-checks check-floorplan-routed check-ir check-ir-cases check-flat check-flat-cases $(ROUTED_CHECKS)
+	$(MAKE) own-checks check-floorplan-routed check-ir check-ir-cases check-flat check-flat-cases check-handoff-cases \
+	  $(ROUTED_CHECKS)
 
 # The ECO revision takes the same checks on its own netlists, DEFs and
 # reports, and the cell count, the routed equivalence and the comparison's
