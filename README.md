@@ -48,14 +48,14 @@ Targets against measured results:
 
 ### ECO revision
 
-The arbiter's aging rule (interface note, Revisions) is kept as patches in `eco/` on the base RTL and testbench. On the ECO RTL the bench of commit 74c704c passes every run and prints `FIGURE aging_grants 16`, and its aging cases fail on the base RTL; the full drain queue phases added after it were not run on the ECO RTL. The ECO slice synthesized to 79,106 cells against the base's 78,944 before the drain queue of sixteen, and is proved equal to the patched RTL (*ECO revision: synthesis and equivalence*). The ECO stage patched the routed slice of commit 84d1b37 with 18 cells added, none moved, no clock cell touched, routed clean and proved equal (*Arbiter ECO on the routed slice*). Neither revision of the ECO has had a whole sign-off run, the frozen slice has not been through the ECO stage, and the ECO top is not built. The hand-off views of both revisions and release 1.0 are still to come.
+The arbiter's aging rule (interface note, Revisions) is kept as patches in `eco/` on the base RTL and testbench. On the ECO RTL the bench of commit 74c704c passes every run and prints `FIGURE aging_grants 16`, and its aging cases fail on the base RTL; the full drain queue phases added after it were not run on the ECO RTL. The ECO slice synthesized to 79,106 cells against the base's 78,944 before the drain queue of sixteen, and is proved equal to the patched RTL (*ECO revision: synthesis and equivalence*). The ECO stage patched the routed slice of commit 84d1b37 with 18 cells added, none moved, no clock cell touched, routed clean and proved equal (*Arbiter ECO on the routed slice*). Neither revision of the ECO has had a whole sign-off run, the frozen slice has not been through the ECO stage, and the ECO top is not built. `make handoff-base` has written the base revision's hand-off views, on a top that is not signed off; the ECO revision's wait for its sign-off runs, and release 1.0 is still to come.
 
 ### Open
 
 - The top has no whole sign-off run on the frozen slice. Sign-off's slack, electrical and clocks checks alone on its layout of commit a2aed87 fail setup by 9.1 ps on two input bits of slice 3's request header (-7.4 ps in the layout's own timing, -0.6 ps flat) and data slew on five pins of one net (417.6 ps against 320). The input's 400 ps budget counts from the top's mean clock arrival (552 ps at SS, set by the gated tracker registers) while slice 3's clock pin is reached at 207 ps. Its clocks check passes every item, clock slew at TT included, which the first full run had failed. Its grid fixes (single cuts on M6 and M7, M8 slivers removed) rest on a trial's drc run and on the layout's own figures, not yet on sign-off's drc. The bump feed points were written again for the strip's new size. The pending rows say where each stands.
 - The completion beat rate is 988 permille, the least of three traffic streams, against 995. Six builds were tried, and the drain queue of sixteen took one stream from 982 to 995; what limits the rest is a drain queue that still fills and a merge buffer that grows in some windows (*Completion beat rate*). Meeting 995 on every stream needs the release engine to keep each parent's request fields once instead of in every queue entry, which needs a review of its own.
 - `make signoff` has not run from a clean clone to the end, and flat timing across the hierarchy has not been run on the frozen layouts. The slice's whole sign-off run took 1 h 54 min, 78 minutes of it the timing audit, which searches from each of the slice's 1,874 ports twice, and 12.5 GB at its peak. Of the two runs before it, one failed on a testbench assertion that judged a random power-up, since mended, and one was killed by the machine running out of memory with a CI trial beside it.
-- The ECO revision has had no whole sign-off run, the frozen slice has not been through the ECO stage, the ECO top is not built, and the hand-off views and release 1.0 are still to come.
+- The ECO revision has had no whole sign-off run, the frozen slice has not been through the ECO stage, and the ECO top is not built, so its hand-off views cannot be built yet. Release 1.0 is still to come.
 - Known weaknesses of the frozen RTL are listed in `doc/plan.rst` (RTL freeze) and in the interface note.
 
 ## Building
@@ -71,6 +71,7 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | `make signoff` | every level rebuilt to GDS and signed off, then the project's own checks on the routed design (about three hours) |
 | `make bench-eco`, `make synth-eco-slice`, `make equiv-eco-slice` | the ECO revision (the arbiter's aging rule, see the interface note, Revisions): every bench run, synthesis and the equivalence proof on the patched copy in `build/eco/src/` |
 | `make eco-slice`, `make check-eco-diff` | the ECO as a stage on the routed base slice, and the count of cells that it added, moved or resized |
+| `make handoff-base`, `make handoff-eco`, `make handoff` | the hand-off views of one revision or of both in `build/handoff/`, from the routed results and each level's own sign-off run (integration notes, Hand-off files) |
 
 CI runs `.ci/run`, which calls `make ci`.
 
