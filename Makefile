@@ -105,8 +105,8 @@ ci: tools-present function-slice function-top early-slice early-top equiv-placed
 # then the ECO slice and top, each top after the slice whose report it reads.
 # A level whose inputs are as at its last finished run keeps that run, so a
 # stopped sign-off resumes at the first level that has not finished. The
-# project's own checks then run on the routed results of both revisions.
-# Every part runs, whatever the verdict of another, and the target fails if
+# project's own checks then run on the routed results of both revisions,
+# and the hand-off views of both are written. Every part runs, whatever the verdict of another, and the target fails if
 # any part failed.
 SIGNOFF_LEVEL = scripts/signoff_level.sh
 SOURCES := $(shell git ls-files rtl tb designs constraints model)
@@ -168,4 +168,5 @@ signoff:
 	$(MAKE) signoff-top-eco || status=1; \
 	$(MAKE) own-checks-routed || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
