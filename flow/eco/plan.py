@@ -227,8 +227,10 @@ def arbiter_signals(state, port, mask):
     return {
         "out_ready": out_ready,
         "pipe_valid": pipe_valid,
+        "unsplit": unsplit,
         "unsplit_n": ~unsplit & mask,
         "drain_valid": drain_valid,
+        "ur_held": ur_held,
         "ur_held_n": ~ur_held & mask,
         "split_pipe_n": ~split_pipe & mask,
         "unsplit_pipe": unsplit_pipe,
@@ -241,10 +243,13 @@ def arbiter_signals(state, port, mask):
     }
 
 
-READS = ("out_ready", "pipe_valid", "unsplit_n", "drain_valid", "rst_n")
+READS = ("out_ready", "pipe_valid", "unsplit", "unsplit_n", "drain_valid", "ur_held", "rst_n")
 # The arbiter's paths, for the timing comparison, are those through the nets
 # of these signals and of the cuts.
 TIMED = ("out_ready", "pipe_valid", "unsplit_n", "drain_valid", "ur_held_n", "split_pipe_n")
+# A cut that the base carries in neither polarity has been folded into later
+# gates by synthesis (split_turn into the drain's turn, on some bases). Its
+# gates are then left to the input masks, so no patch gate may read it.
 CUTS = ("unsplit_pick", "ur_grant_n", "split_turn", "split_pipe_free")
 
 # PATCH
@@ -265,6 +270,8 @@ CUTS = ("unsplit_pick", "ur_grant_n", "split_turn", "split_pipe_free")
 # is the arbiter's closest. unsplit_pick implies that stage 5 holds no split
 # beat, so its override reads only the drained beat. split_pipe_free has
 # stage 5's split beat as a factor, so the count alone masks its ur_held.
+# The count steps on unsplit_ready, which is formed from the read signals
+# and not from split_turn, because a base may have no split_turn net.
 #
 # The grant logic lies 95 um north of the spare area. The count's top bit
 # is read there in the same cycle, so its flop is a new one beside the grant
@@ -278,7 +285,8 @@ PATCH = [
     ("count_4", "INVx3", "new", {"A": "age_n[4]"}),
     ("full_ready", "AND2x2", "new", {"A": "out_ready", "B": "count_4"}),
     ("no_split", "form", "new", None),
-    ("unsplit_ready", "XOR2x1", "new", {"A": "out_ready", "B": "split_turn"}),
+    ("unsplit_wait", "AO21x1", "new", {"A1": "pipe_valid", "A2": "unsplit", "B": "ur_held"}),
+    ("unsplit_ready", "AND2x2", "new", {"A": "out_ready", "B": "unsplit_wait"}),
     ("hold_ready", "AND2x2", "new", {"A": "unsplit_ready", "B": "no_split"}),
     ("full_hold", "AND2x2", "new", {"A": "hold_ready", "B": "count_4"}),
     ("running", "AND2x2", "new", {"B": "age_n[4]", "A": "rst_n"}),
@@ -493,7 +501,7 @@ def main():
     for name in CUTS:
         roots[name] = cut_roots(base, found[name], complements[name])
         if not roots[name]:
-            sys.exit(f"plan: no net carries {name} or its complement")
+            print(f"plan: no net carries {name} or its complement; its gates are left to the input masks")
     for name in READS:
         found[name] = sorted(found[name])
         if not found[name] and complements[name]:
@@ -524,6 +532,8 @@ def main():
 
     gates = []
     for signal in CUTS:
+        if not roots[signal]:
+            continue
         net, polarity = roots[signal][0]
         if polarity == "neg" and any(signal in (pins or {}).values() for name, cell, place, pins in PATCH):
             gates.append((signal + "_read", "INVx1", "new", {"A": f"net:{net}"}))
@@ -534,6 +544,8 @@ def main():
         cell, pins = form
         for pin, source in pins.items():
             if source in roots:
+                if not roots[source]:
+                    sys.exit(f"plan: gate {name} reads {source}, which no net carries")
                 net, polarity = roots[source][0]
                 pins = dict(pins, **{pin: f"net:{net}" if polarity == "pos" else source + "_read"})
         gates.append((name, cell, place, pins))
@@ -650,9 +662,9 @@ def main():
 
     # MASKED INPUTS
     # Where synthesis has used the arbiter's inputs beyond the cut nets, as
-    # when it folds a cut net's meaning into a later gate, those inputs are
-    # masked pin by pin, one pin a step, the pin that removes the most
-    # differing patterns first.
+    # when it folds a cut net's meaning into a later gate or carries a cut
+    # in no net at all, those inputs are masked pin by pin, one pin a step,
+    # the pin that removes the most differing patterns first.
     moves = []
     differences, compared, bits = compare(rounds[0], gates, moves)
     if differences and bits:
@@ -696,6 +708,16 @@ def main():
             if not unread:
                 break
             gates = [gate for gate in gates if gate not in unread]
+
+        # A read copy behind a masked pin no longer carries the base value,
+        # so it is dropped, as one behind a cut is.
+        masked_outputs = [net for instance, pin, name in moves for output_pin, net in base.instances[instance][1].items()
+                          if output_pin in functions[base.kind(instance)]]
+        behind = set(masked_outputs) | fanout_of(base, masked_outputs)
+        for name in reads:
+            found[name] = [net for net in found[name] if net not in behind]
+            if not found[name]:
+                sys.exit(f"plan: every net of {name} lies behind a masked pin")
 
     for index, patterns in enumerate(rounds):
         differences, compared, bits = compare(patterns, gates, moves)
