@@ -365,14 +365,21 @@ OVERRIDES = {
 MASKS = {"split_pipe_free": "ur_held_n"}
 
 # Inputs of the grant logic masked pin by pin where the cuts are not enough:
-# the gate for a net of the signal and for one of its complement. Stage 5's
-# beat is hidden only when it is unsplit, and then holds no split beat, so
-# its masks read only the drained beat and the count.
-INPUT_MASKS = {
-    "pipe_valid": (("AND2x2", "pipe_shown"), ("OR2x2", "pipe_hidden")),
-    "unsplit_pipe": (("AND2x2", "pick_keep"), ("OR2x2", "aged_drain")),
-    "ur_held_n": (("OR2x2", "due"), ("AND2x2", "not_due")),
-}
+# the signal, the kind of mask (which also names its gate), and the gate for
+# a net of the signal and for one of its complement. Stage 5's beat is
+# hidden only when it is unsplit, and then holds no split beat, so its masks
+# read only the drained beat and the count. A pin whose gate decides nothing
+# unless a split beat is ready, such as an OR with split_drain_n, needs the
+# count alone. Such masks keep the late drained beat off the pin, so they
+# are tried first and win a tie.
+INPUT_MASKS = [
+    ("ur_held_n", "counted", ("OR2x2", "count_4"), ("AND2x2", "age_n[4]")),
+    ("unsplit_pipe", "counted", ("AND2x2", "age_n[4]"), ("OR2x2", "count_4")),
+    ("pipe_valid", "masked", ("AND2x2", "pipe_shown"), ("OR2x2", "pipe_hidden")),
+    ("unsplit_pipe", "masked", ("AND2x2", "pick_keep"), ("OR2x2", "aged_drain")),
+    ("ur_held_n", "masked", ("OR2x2", "due"), ("AND2x2", "not_due")),
+]
+MASKED_SIGNALS = tuple(sorted({entry[0] for entry in INPUT_MASKS}))
 MASK_SUPPORT = [
     ("pick_keep", "form", None),
     ("aged_drain", "form", None),
@@ -388,9 +395,10 @@ def masked_inputs(gates, chosen):
     gates = list(gates)
     moves = []
     made = set()
-    for signal, polarity, net, instance, pin in chosen:
-        cell, support = INPUT_MASKS[signal][0 if polarity == "pos" else 1]
-        name = f"masked_{net}"
+    for entry, polarity, net, instance, pin in chosen:
+        signal, kind, positive, negative = entry
+        cell, support = positive if polarity == "pos" else negative
+        name = f"{kind}_{net}"
         if name not in made:
             gates.append((name, cell, "new", {"A": f"net:{net}", "B": support}))
             made.add(name)
@@ -482,8 +490,8 @@ def main():
     # SIGNALS OF THE BASE NETLIST
     # A net carries a signal if it agrees in every round, in either polarity.
     rounds = [Patterns(options.width, options.seed + index) for index in range(options.rounds)]
-    found = {name: None for name in CUTS + READS + TIMED + tuple(INPUT_MASKS)}
-    complements = {name: None for name in CUTS + READS + TIMED + tuple(INPUT_MASKS)}
+    found = {name: None for name in CUTS + READS + TIMED + MASKED_SIGNALS}
+    complements = {name: None for name in CUTS + READS + TIMED + MASKED_SIGNALS}
     for patterns in rounds:
         mask = patterns.mask
         values = simulate(base, patterns)
@@ -674,19 +682,21 @@ def main():
                 cell, pins = formed(name, cell, pins)
                 gates.append((name, cell, "new", pins))
         candidates = []
-        for signal, (positive_gate, negative_gate) in INPUT_MASKS.items():
+        for entry in INPUT_MASKS:
+            signal = entry[0]
             for polarity, nets in (("pos", found[signal]), ("neg", complements[signal])):
                 for net in sorted(nets):
                     if net in downstream:
                         continue
                     for instance, pin in base.loads.get(net, []):
                         if instance != "PORT" and base.is_gate(instance):
-                            candidates.append((signal, polarity, net, instance, pin))
+                            candidates.append((entry, polarity, net, instance, pin))
         chosen = []
         while bits:
             best = None
+            taken = {(candidate[3], candidate[4]) for candidate in chosen}
             for candidate in candidates:
-                if candidate in chosen:
+                if (candidate[3], candidate[4]) in taken:
                     continue
                 trial_gates, trial_moves = masked_inputs(gates, chosen + [candidate])
                 trial = compare(rounds[0], trial_gates, trial_moves)
@@ -696,8 +706,9 @@ def main():
                 break
             chosen.append(best[0])
             differences, compared, bits = best[1]
-            signal, polarity, net, instance, pin = best[0]
-            print(f"plan: masked {instance}/{pin} ({signal}, {polarity}, on {net}): {len(differences)} endpoints differ")
+            entry, polarity, net, instance, pin = best[0]
+            print(f"plan: masked {instance}/{pin} ({entry[0]}, {polarity}, on {net}, {entry[1]}): "
+                  f"{len(differences)} endpoints differ")
         gates, moves = masked_inputs(gates, chosen)
         gates = with_inverters(gates)
 
