@@ -28,7 +28,7 @@ $(ECO_PLAN): build/stamps/eco_base.sha $(ECO_SLICE_SYNTH)/mattoon_slice.v flow/e
 	mkdir -p $(@D)/logs
 	$(PLAN_PYTHON) flow/eco/plan.py --base $(SLICE_FINAL)/mattoon_slice.v --reference $(ECO_SLICE_SYNTH)/mattoon_slice.v \
 	  --platform $(PLATFORM_DIR) --plan $@ > $(@D)/logs/plan.log 2>&1 || { tail -20 $(@D)/logs/plan.log; rm -f $@; exit 1; }
-	grep -E 'root|round|written' $(@D)/logs/plan.log
+	grep -E 'no net carries|root|masked|round|written' $(@D)/logs/plan.log
 
 ECO_SLICE_VIEWS := $(ECO_SLICE_FINAL)/mattoon_slice.lef $(addprefix $(ECO_SLICE_FINAL)/mattoon_slice_,SS.lib TT.lib FF.lib)
 
