@@ -314,12 +314,14 @@ PATCH = [
 ]
 # Gates that read the drained beat, by the polarity in which the base
 # carries drain_valid, so that none needs an inverter first. A gate that a
-# form leaves out is not made.
+# form leaves out is not made. drain_valid settles late and also reaches
+# the unsplit pick's override, so the count's no_split inverts split_ready
+# rather than loading drain_valid once more.
 DRAIN_FORMS = {
     "pos": {
         "split_pipe": ("AND2x2", {"A": "pipe_valid", "B": "unsplit_n"}),
         "split_ready": ("OR2x2", {"A": "split_pipe", "B": "drain_valid"}),
-        "no_split": ("NOR2x1", {"A": "split_pipe", "B": "drain_valid"}),
+        "no_split": ("INVx1", {"A": "split_ready"}),
         "aged_drain": ("AND2x2", {"A": "drain_valid", "B": "count_4"}),
         "pick_keep": ("NAND2x1", {"A": "drain_valid", "B": "count_4"}),
         "split_turn": ("AO221x1", {"C": "root", "A1": "full_ready", "A2": "split_pipe", "B1": "full_ready", "B2": "drain_valid"}),
