@@ -83,8 +83,11 @@ global_route -start_incremental
 # A signal of the base netlist is read from its earliest copy among those
 # with setup slack to spare, so that the new load costs no close path; if
 # no copy has, from the one with the most slack. A signal with many copies,
-# such as the reset, is read from the copy nearest the cell.
-set read_slack_floor 80                   ;# ps
+# such as the reset, is read from the copy nearest the cell. Spare slack is
+# counted above the arbiter's worst path, because a copy on that path has
+# no slack to spare whatever its figure.
+set read_slack_margin 30                  ;# ps
+set read_slack_floor [expr {$base_arbiter_slack + $read_slack_margin}]
 set read_cost [dict create]
 dict for {signal names} $eco_signals {
   if {[llength $names] > 16} {
