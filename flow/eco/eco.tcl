@@ -192,6 +192,9 @@ if {$clock_register eq ""} {
   error "no register of the arbiter lies within $clock_reach um of the grant logic"
 }
 puts [format "clock register %s, clock at %.1f ps" [$clock_register getName] $earliest]
+# The new flop's QN drives the top bit's gates and masks beside the grant
+# logic in the same cycle, so it takes a stronger flop than the spares.
+set new_flop_master SDFHx4_ASAP7_75t_L
 set spare_flop_count [llength [lsearch -all -index 2 $eco_flops spare]]
 if {[llength $spare_flops] < $spare_flop_count} {
   error "$spare_flop_count spare flops are needed and [llength $spare_flops] are free"
@@ -208,7 +211,7 @@ foreach entry $eco_flops {
     continue
   }
 
-  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $spare_flop] $name]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $new_flop_master] $name]
   set box [$clock_register getBBox]
   $flop setLocation [$box xMax] [$box yMin]
   $flop setPlacementStatus PLACED
