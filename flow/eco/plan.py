@@ -329,7 +329,7 @@ DRAIN_FORMS = {
     "neg": {
         "split_block": ("NAND2x1", {"A": "pipe_valid", "B": "unsplit_n"}),
         "split_ready": ("NAND2x1", {"A": "split_block", "B": "drain_valid_n"}),
-        "no_split": ("AND2x2", {"A": "split_block", "B": "drain_valid_n"}),
+        "no_split": ("INVx1", {"A": "split_ready"}),
         "aged_drain": ("NOR2x1", {"A": "drain_valid_n", "B": "age_n[4]"}),
         "pick_keep": ("OR2x2", {"A": "drain_valid_n", "B": "age_n[4]"}),
         "split_turn": ("AO21x1", {"B": "root", "A1": "full_ready", "A2": "split_ready"}),
