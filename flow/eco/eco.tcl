@@ -83,8 +83,11 @@ global_route -start_incremental
 # A signal of the base netlist is read from its earliest copy among those
 # with setup slack to spare, so that the new load costs no close path; if
 # no copy has, from the one with the most slack. A signal with many copies,
-# such as the reset, is read from the copy nearest the cell.
-set read_slack_floor 80                   ;# ps
+# such as the reset, is read from the copy nearest the cell. Spare slack is
+# counted above the arbiter's worst path, because a copy on that path has
+# no slack to spare whatever its figure.
+set read_slack_margin 30                  ;# ps
+set read_slack_floor [expr {$base_arbiter_slack + $read_slack_margin}]
 set read_cost [dict create]
 dict for {signal names} $eco_signals {
   if {[llength $names] > 16} {
@@ -189,6 +192,9 @@ if {$clock_register eq ""} {
   error "no register of the arbiter lies within $clock_reach um of the grant logic"
 }
 puts [format "clock register %s, clock at %.1f ps" [$clock_register getName] $earliest]
+# The new flop's QN drives the top bit's gates and masks beside the grant
+# logic in the same cycle, so it takes a stronger flop than the spares.
+set new_flop_master SDFHx4_ASAP7_75t_L
 set spare_flop_count [llength [lsearch -all -index 2 $eco_flops spare]]
 if {[llength $spare_flops] < $spare_flop_count} {
   error "$spare_flop_count spare flops are needed and [llength $spare_flops] are free"
@@ -205,7 +211,7 @@ foreach entry $eco_flops {
     continue
   }
 
-  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $spare_flop] $name]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $new_flop_master] $name]
   set box [$clock_register getBBox]
   $flop setLocation [$box xMax] [$box yMin]
   $flop setPlacementStatus PLACED

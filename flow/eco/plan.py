@@ -227,8 +227,10 @@ def arbiter_signals(state, port, mask):
     return {
         "out_ready": out_ready,
         "pipe_valid": pipe_valid,
+        "unsplit": unsplit,
         "unsplit_n": ~unsplit & mask,
         "drain_valid": drain_valid,
+        "ur_held": ur_held,
         "ur_held_n": ~ur_held & mask,
         "split_pipe_n": ~split_pipe & mask,
         "unsplit_pipe": unsplit_pipe,
@@ -241,10 +243,13 @@ def arbiter_signals(state, port, mask):
     }
 
 
-READS = ("out_ready", "pipe_valid", "unsplit_n", "drain_valid", "rst_n")
+READS = ("out_ready", "pipe_valid", "unsplit", "unsplit_n", "drain_valid", "ur_held", "rst_n")
 # The arbiter's paths, for the timing comparison, are those through the nets
 # of these signals and of the cuts.
 TIMED = ("out_ready", "pipe_valid", "unsplit_n", "drain_valid", "ur_held_n", "split_pipe_n")
+# A cut that the base carries in neither polarity has been folded into later
+# gates by synthesis (split_turn into the drain's turn, on some bases). Its
+# gates are then left to the input masks, so no patch gate may read it.
 CUTS = ("unsplit_pick", "ur_grant_n", "split_turn", "split_pipe_free")
 
 # PATCH
@@ -265,6 +270,8 @@ CUTS = ("unsplit_pick", "ur_grant_n", "split_turn", "split_pipe_free")
 # is the arbiter's closest. unsplit_pick implies that stage 5 holds no split
 # beat, so its override reads only the drained beat. split_pipe_free has
 # stage 5's split beat as a factor, so the count alone masks its ur_held.
+# The count steps on unsplit_ready, which is formed from the read signals
+# and not from split_turn, because a base may have no split_turn net.
 #
 # The grant logic lies 95 um north of the spare area. The count's top bit
 # is read there in the same cycle, so its flop is a new one beside the grant
@@ -278,7 +285,8 @@ PATCH = [
     ("count_4", "INVx3", "new", {"A": "age_n[4]"}),
     ("full_ready", "AND2x2", "new", {"A": "out_ready", "B": "count_4"}),
     ("no_split", "form", "new", None),
-    ("unsplit_ready", "XOR2x1", "new", {"A": "out_ready", "B": "split_turn"}),
+    ("unsplit_wait", "AO21x1", "new", {"A1": "pipe_valid", "A2": "unsplit", "B": "ur_held"}),
+    ("unsplit_ready", "AND2x2", "new", {"A": "out_ready", "B": "unsplit_wait"}),
     ("hold_ready", "AND2x2", "new", {"A": "unsplit_ready", "B": "no_split"}),
     ("full_hold", "AND2x2", "new", {"A": "hold_ready", "B": "count_4"}),
     ("running", "AND2x2", "new", {"B": "age_n[4]", "A": "rst_n"}),
@@ -306,12 +314,14 @@ PATCH = [
 ]
 # Gates that read the drained beat, by the polarity in which the base
 # carries drain_valid, so that none needs an inverter first. A gate that a
-# form leaves out is not made.
+# form leaves out is not made. drain_valid settles late and also reaches
+# the unsplit pick's override, so the count's no_split inverts split_ready
+# rather than loading drain_valid once more.
 DRAIN_FORMS = {
     "pos": {
         "split_pipe": ("AND2x2", {"A": "pipe_valid", "B": "unsplit_n"}),
         "split_ready": ("OR2x2", {"A": "split_pipe", "B": "drain_valid"}),
-        "no_split": ("NOR2x1", {"A": "split_pipe", "B": "drain_valid"}),
+        "no_split": ("INVx1", {"A": "split_ready"}),
         "aged_drain": ("AND2x2", {"A": "drain_valid", "B": "count_4"}),
         "pick_keep": ("NAND2x1", {"A": "drain_valid", "B": "count_4"}),
         "split_turn": ("AO221x1", {"C": "root", "A1": "full_ready", "A2": "split_pipe", "B1": "full_ready", "B2": "drain_valid"}),
@@ -319,7 +329,7 @@ DRAIN_FORMS = {
     "neg": {
         "split_block": ("NAND2x1", {"A": "pipe_valid", "B": "unsplit_n"}),
         "split_ready": ("NAND2x1", {"A": "split_block", "B": "drain_valid_n"}),
-        "no_split": ("AND2x2", {"A": "split_block", "B": "drain_valid_n"}),
+        "no_split": ("INVx1", {"A": "split_ready"}),
         "aged_drain": ("NOR2x1", {"A": "drain_valid_n", "B": "age_n[4]"}),
         "pick_keep": ("OR2x2", {"A": "drain_valid_n", "B": "age_n[4]"}),
         "split_turn": ("AO21x1", {"B": "root", "A1": "full_ready", "A2": "split_ready"}),
@@ -357,14 +367,21 @@ OVERRIDES = {
 MASKS = {"split_pipe_free": "ur_held_n"}
 
 # Inputs of the grant logic masked pin by pin where the cuts are not enough:
-# the gate for a net of the signal and for one of its complement. Stage 5's
-# beat is hidden only when it is unsplit, and then holds no split beat, so
-# its masks read only the drained beat and the count.
-INPUT_MASKS = {
-    "pipe_valid": (("AND2x2", "pipe_shown"), ("OR2x2", "pipe_hidden")),
-    "unsplit_pipe": (("AND2x2", "pick_keep"), ("OR2x2", "aged_drain")),
-    "ur_held_n": (("OR2x2", "due"), ("AND2x2", "not_due")),
-}
+# the signal, the kind of mask (which also names its gate), and the gate for
+# a net of the signal and for one of its complement. Stage 5's beat is
+# hidden only when it is unsplit, and then holds no split beat, so its masks
+# read only the drained beat and the count. A pin whose gate decides nothing
+# unless a split beat is ready, such as an OR with split_drain_n, needs the
+# count alone. Such masks keep the late drained beat off the pin, so they
+# are tried first and win a tie.
+INPUT_MASKS = [
+    ("ur_held_n", "counted", ("OR2x2", "count_4"), ("AND2x2", "age_n[4]")),
+    ("unsplit_pipe", "counted", ("AND2x2", "age_n[4]"), ("OR2x2", "count_4")),
+    ("pipe_valid", "masked", ("AND2x2", "pipe_shown"), ("OR2x2", "pipe_hidden")),
+    ("unsplit_pipe", "masked", ("AND2x2", "pick_keep"), ("OR2x2", "aged_drain")),
+    ("ur_held_n", "masked", ("OR2x2", "due"), ("AND2x2", "not_due")),
+]
+MASKED_SIGNALS = tuple(sorted({entry[0] for entry in INPUT_MASKS}))
 MASK_SUPPORT = [
     ("pick_keep", "form", None),
     ("aged_drain", "form", None),
@@ -380,9 +397,10 @@ def masked_inputs(gates, chosen):
     gates = list(gates)
     moves = []
     made = set()
-    for signal, polarity, net, instance, pin in chosen:
-        cell, support = INPUT_MASKS[signal][0 if polarity == "pos" else 1]
-        name = f"masked_{net}"
+    for entry, polarity, net, instance, pin in chosen:
+        signal, kind, positive, negative = entry
+        cell, support = positive if polarity == "pos" else negative
+        name = f"{kind}_{net}"
         if name not in made:
             gates.append((name, cell, "new", {"A": f"net:{net}", "B": support}))
             made.add(name)
@@ -474,8 +492,8 @@ def main():
     # SIGNALS OF THE BASE NETLIST
     # A net carries a signal if it agrees in every round, in either polarity.
     rounds = [Patterns(options.width, options.seed + index) for index in range(options.rounds)]
-    found = {name: None for name in CUTS + READS + TIMED + tuple(INPUT_MASKS)}
-    complements = {name: None for name in CUTS + READS + TIMED + tuple(INPUT_MASKS)}
+    found = {name: None for name in CUTS + READS + TIMED + MASKED_SIGNALS}
+    complements = {name: None for name in CUTS + READS + TIMED + MASKED_SIGNALS}
     for patterns in rounds:
         mask = patterns.mask
         values = simulate(base, patterns)
@@ -493,7 +511,7 @@ def main():
     for name in CUTS:
         roots[name] = cut_roots(base, found[name], complements[name])
         if not roots[name]:
-            sys.exit(f"plan: no net carries {name} or its complement")
+            print(f"plan: no net carries {name} or its complement; its gates are left to the input masks")
     for name in READS:
         found[name] = sorted(found[name])
         if not found[name] and complements[name]:
@@ -524,6 +542,8 @@ def main():
 
     gates = []
     for signal in CUTS:
+        if not roots[signal]:
+            continue
         net, polarity = roots[signal][0]
         if polarity == "neg" and any(signal in (pins or {}).values() for name, cell, place, pins in PATCH):
             gates.append((signal + "_read", "INVx1", "new", {"A": f"net:{net}"}))
@@ -534,6 +554,8 @@ def main():
         cell, pins = form
         for pin, source in pins.items():
             if source in roots:
+                if not roots[source]:
+                    sys.exit(f"plan: gate {name} reads {source}, which no net carries")
                 net, polarity = roots[source][0]
                 pins = dict(pins, **{pin: f"net:{net}" if polarity == "pos" else source + "_read"})
         gates.append((name, cell, place, pins))
@@ -650,9 +672,9 @@ def main():
 
     # MASKED INPUTS
     # Where synthesis has used the arbiter's inputs beyond the cut nets, as
-    # when it folds a cut net's meaning into a later gate, those inputs are
-    # masked pin by pin, one pin a step, the pin that removes the most
-    # differing patterns first.
+    # when it folds a cut net's meaning into a later gate or carries a cut
+    # in no net at all, those inputs are masked pin by pin, one pin a step,
+    # the pin that removes the most differing patterns first.
     moves = []
     differences, compared, bits = compare(rounds[0], gates, moves)
     if differences and bits:
@@ -662,19 +684,21 @@ def main():
                 cell, pins = formed(name, cell, pins)
                 gates.append((name, cell, "new", pins))
         candidates = []
-        for signal, (positive_gate, negative_gate) in INPUT_MASKS.items():
+        for entry in INPUT_MASKS:
+            signal = entry[0]
             for polarity, nets in (("pos", found[signal]), ("neg", complements[signal])):
                 for net in sorted(nets):
                     if net in downstream:
                         continue
                     for instance, pin in base.loads.get(net, []):
                         if instance != "PORT" and base.is_gate(instance):
-                            candidates.append((signal, polarity, net, instance, pin))
+                            candidates.append((entry, polarity, net, instance, pin))
         chosen = []
         while bits:
             best = None
+            taken = {(candidate[3], candidate[4]) for candidate in chosen}
             for candidate in candidates:
-                if candidate in chosen:
+                if (candidate[3], candidate[4]) in taken:
                     continue
                 trial_gates, trial_moves = masked_inputs(gates, chosen + [candidate])
                 trial = compare(rounds[0], trial_gates, trial_moves)
@@ -684,8 +708,9 @@ def main():
                 break
             chosen.append(best[0])
             differences, compared, bits = best[1]
-            signal, polarity, net, instance, pin = best[0]
-            print(f"plan: masked {instance}/{pin} ({signal}, {polarity}, on {net}): {len(differences)} endpoints differ")
+            entry, polarity, net, instance, pin = best[0]
+            print(f"plan: masked {instance}/{pin} ({entry[0]}, {polarity}, on {net}, {entry[1]}): "
+                  f"{len(differences)} endpoints differ")
         gates, moves = masked_inputs(gates, chosen)
         gates = with_inverters(gates)
 
@@ -696,6 +721,16 @@ def main():
             if not unread:
                 break
             gates = [gate for gate in gates if gate not in unread]
+
+        # A read copy behind a masked pin no longer carries the base value,
+        # so it is dropped, as one behind a cut is.
+        masked_outputs = [net for instance, pin, name in moves for output_pin, net in base.instances[instance][1].items()
+                          if output_pin in functions[base.kind(instance)]]
+        behind = set(masked_outputs) | fanout_of(base, masked_outputs)
+        for name in reads:
+            found[name] = [net for net in found[name] if net not in behind]
+            if not found[name]:
+                sys.exit(f"plan: every net of {name} lies behind a masked pin")
 
     for index, patterns in enumerate(rounds):
         differences, compared, bits = compare(patterns, gates, moves)
