@@ -8,7 +8,7 @@ HANDOFF := build/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_SCRIPTS := flow/common/handoff_timing.tcl flow/common/abstract.tcl flow/common/platform.tcl \
+HANDOFF_SCRIPTS := flow/handoff/timing.tcl flow/common/abstract.tcl flow/common/platform.tcl \
   flow/common/util.tcl flow/common/settings.tcl scripts/handoff_inputs.tcl tools/handoff.mk
 
 handoff_design.slice := mattoon_slice
@@ -89,7 +89,7 @@ $(HANDOFF)/$(1)/$(2)/$(handoff_design.$(2))_%.spef: build/stamps/handoff_$(1)_$(
 # Written at SS, where the port budgets bind, from the mean clock arrival
 # that the constraints look up on this layout.
 $(HANDOFF)/$(1)/$(2)/$(handoff_design.$(2))_%.sdc: $$(handoff_needs.$(1).$(2)) $(HANDOFF)/$(1)/$(2)/$(handoff_design.$(2))_SS.spef
-	$$(call handoff_session,$(1),$(2),flow/common/handoff_timing.tcl,sdc_$$*,SIGNOFF_MODE=$$* CORNER=SS \
+	$$(call handoff_session,$(1),$(2),flow/handoff/timing.tcl,sdc_$$*,SIGNOFF_MODE=$$* CORNER=SS \
 	  TIMING_DB=$(HANDOFF)/$(1)/$(2)/$(handoff_design.$(2)).odb TIMING_SPEF=$(HANDOFF)/$(1)/$(2)/$(handoff_design.$(2))_SS.spef \
 	  TIMING_SDC=$$@,$$@)
 
@@ -98,7 +98,7 @@ $(HANDOFF)/$(1)/$(2)/$(handoff_design.$(2))_%.sdc: $$(handoff_needs.$(1).$(2)) $
 $(HANDOFF)/$(1)/$(2)/timing/%_setup.rpt $(HANDOFF)/$(1)/$(2)/timing/%_hold.rpt $(HANDOFF)/$(1)/$(2)/timing/%_summary.rpt: \
   $$(handoff_needs.$(1).$(2)) $$(handoff_spefs.$(1).$(2))
 	mkdir -p $$(@D)
-	$$(call handoff_session,$(1),$(2),flow/common/handoff_timing.tcl,timing_$$*,\
+	$$(call handoff_session,$(1),$(2),flow/handoff/timing.tcl,timing_$$*,\
 	  SIGNOFF_MODE=$$(firstword $$(subst _, ,$$*)) CORNER=$$(lastword $$(subst _, ,$$*)) \
 	  TIMING_DB=$(HANDOFF)/$(1)/$(2)/$(handoff_design.$(2)).odb \
 	  TIMING_SPEF=$(HANDOFF)/$(1)/$(2)/$(handoff_design.$(2))_$$(lastword $$(subst _, ,$$*)).spef \

@@ -10,8 +10,7 @@ TOP_LAYOUT := build/top/layout
 SLICE_NETLIST := build/slice/synth/mattoon_slice.v
 TOP_NETLIST := build/top/synth/mattoon_p2p.v
 
-# The hand-off scripts read routed results and feed no stage.
-FLOW_COMMON := $(filter-out flow/common/handoff_%.tcl,$(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
 SLICE_FLOW := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl) flow/slice/pin_order.txt
 TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl) flow/top/pin_order.txt $(wildcard tools/hooks/*.tcl)
 

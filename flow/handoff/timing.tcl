@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] .. common platform.tcl]
 source [file join $flow_dir common util.tcl]
 
 # ROUTED DATABASE
