@@ -316,3 +316,13 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 0
      - 43,717
      - ``13-top-closing-repair.rst``
+   * - arbiter ECO on the frozen slice, commit 55242cf
+     - slice (ECO)
+     - GDS and views
+     - +7.2 (arbiter +91.5)
+     - 0
+     - +8.9 (arbiter +20.3)
+     - 0
+     - 0
+     - 20 added, 0 moved
+     - ``14-eco-frozen-slice.rst``
