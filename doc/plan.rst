@@ -1,9 +1,9 @@
 Mattoon-P2P plan
 ================
 
-Mattoon-P2P steers peer-to-peer requests from four PCIe Gen5 x16 ingress ports onto the switch fabric and merges the returning completions back into address order. It is built as four copies of one hard partition, the slice ``mattoon_slice``, and a top level ``mattoon_p2p`` that holds configuration, tag-release collection and the completion timeout tracker. We implement it in ASAP7 at 1.0 GHz, about 122,000 placed cells and 32 SRAMs in all.
+Mattoon-P2P steers peer-to-peer requests from four PCIe Gen5 x16 ingress ports onto the switch fabric and merges the returning completions back into address order. It is built as four copies of one hard partition, the slice ``mattoon_slice``, and a top level ``mattoon_p2p`` that holds configuration, tag-release collection and the completion timeout tracker. We implement it in ASAP7 at 1.0 GHz, about 444,000 routed cells and 32 SRAMs in all (four slices of 100,128 cells and a top of 43,731, run record Closure layouts).
 
-This plan is our specification of the block as we build it, with its floorplan and clocking. What is seen at the ports and registers is in the interface note (Mattoon-P2P interface), which wins where the two differ. The numbers below that rest on the planning estimate are replaced by the first synthesis once it has run.
+This plan is our specification of the block as we build it, with its floorplan and clocking. What is seen at the ports and registers is in the interface note (Mattoon-P2P interface), which wins where the two differ. Sizes below are those of the frozen RTL and its layouts, and a figure that still rests on the planning estimate says so.
 
 Names
 -----
@@ -14,7 +14,7 @@ Names
    * - item
      - name
    * - levels
-     - ``mattoon_slice`` (parameter ``WINDOWS``, 16), instances ``u_slice0`` to ``u_slice3`` west to east; ``mattoon_p2p``
+     - ``mattoon_slice`` (parameter ``WINDOWS``, 12), instances ``u_slice0`` to ``u_slice3`` west to east; ``mattoon_p2p``
    * - clocks
      - ``clk_core`` 1.0 GHz at both levels; ``clk_ref`` 100 MHz at the top only, asynchronous to ``clk_core``
    * - resets
@@ -246,39 +246,39 @@ The views are typical only, so every figure that rests on them is an estimate an
 Slice outline
 -------------
 
-The slice is sized at 46% utilization, counting standard cells and macros over the core. We planned with 28,000 cells of which about 9,000 are scan flops. The first synthesis of the complete slice gave 21,910 flops and 82,122 cells, so the outline was set from it (First synthesis of the slice, and Slice placement, commit 112a6ba).
+The slice is sized at 46% utilization, counting standard cells and macros over the core, with every flop taken as the scan flop that replaces it. We planned with 28,000 cells of which about 9,000 are scan flops. The first synthesis gave more than twice those flops (First synthesis of the slice), so the floorplan script sizes the outline from the synthesized netlist itself. The netlist of the frozen RTL (commit 39efbdd) has 80,961 cells, 21,805 of them flops, and the four reset-synchronizer flops, which are not swapped, count with the other cells. The routed slice keeps the outline that it gives (Closure layouts, Slice of the RTL freeze). The outline of the first freeze is under RTL freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - planning estimate
-     - first synthesis
+     - frozen RTL, commit 39efbdd
    * - scan flops (``SDFHx1``, 0.3645 um2)
      - 9,000, 3,281 um2
-     - 21,910, 7,986 um2
+     - 21,801, 7,947 um2
    * - other cells
      - 19,000, 2,155 um2
-     - 60,212, 5,989 um2
+     - 59,153, 5,858 um2
    * - macros, 4 x 1,556.1 + 2 x 280.9 + 234.1 um2
      - 7,020 um2
      - 7,020 um2
    * - total
      - 12,456 um2
-     - 20,995 um2
+     - 20,825 um2
    * - core at 46%
      - 27,077 um2
-     - 45,645 um2
+     - 45,271 um2
    * - core outline, 1.3:1 on the site grid
      - 187.92 x 144.72 um
-     - 243.59 x 187.38 um (die 245.75 x 189.54 um)
+     - 242.676 x 186.570 um, 691 rows of 4,494 sites (die 244.836 x 188.730 um)
 
-The 512-bit completion datapath sets the flop count: a six-beat receive queue, four stage registers, the realign carry, the release queue and the output skid hold about 8,000 flops, the windows 2,144 and the non-posted queue about 2,300. The specification's cell limit for the slice stays at 56,000, and sign-off allows synthesis 1.5 times that, which the 82,122 cells meet.
+The 512-bit completion datapath sets the flop count. In the frozen netlist the six-beat receive queue, four stage registers, the realign carry, the release engine's two-beat queue and the output skid hold about 8,500 flops, the drain queue of sixteen 912, the twelve windows 1,608 (134 bits each) and the non-posted queue about 2,300. The specification's cell limit for the slice stays at 56,000, and sign-off allows synthesis 1.5 times that (84,000), which the 80,961 cells meet. The die of 46,208 um2 is inside the outline ceiling of 46,600 um2 in the slice's sign-off limits.
 
 Floorplan
 ---------
 
-The block is a strip of about 6:1. From west to east:
+The block is a strip of about 5.5:1. From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -287,36 +287,36 @@ The block is a strip of about 6:1. From west to east:
      - width (um)
      - contents
    * - top logic
-     - 60.5
+     - 60.480
      - ``cfg_unit``, ``tag_collect``, ``cpl_timeout`` with its four macros, and the first relay stage of every channel
    * - ``u_slice0``
-     - 245.75
+     - 244.836
      -
    * - channel
-     - 11.72
+     - 11.772
      - relay registers for slices 1 to 3
    * - ``u_slice1``
-     - 245.75
+     - 244.836
      -
    * - channel
-     - 11.72
+     - 11.772
      - relay registers for slices 2 and 3
    * - ``u_slice2``
-     - 245.75
+     - 244.836
      -
    * - channel
-     - 11.72
+     - 11.772
      - relay registers for slice 3
    * - ``u_slice3``
-     - 245.75
+     - 244.836
      -
 
-The strip is 1,082.97 um wide and 198.18 um high, 5.5:1 (Clean routes at both levels). The two pairs of tracker macros stand 0.216 um apart back to back, since abutting macros broke the spacing rules. A band of 2.16 um (8 rows, a whole number of M2 and M4 tracks) along the north and south edges holds the top's port buffers, right across from the slice pins they serve. Every port that switches has a buffer of its own at both levels. The channels are 11.72 um, inside the specification's 12 um, and the relay registers are fenced into them. The fences are kept through the scan swap, which rebuilds each flop. Their rows are too short for the stock tap step, so the top's floorplan script places a tap in every channel row segment.
+The widths are those of the top of commit a2aed87 on the frozen slice, with a core margin of 2.16 um at the west and east ends. The strip is 1,079.460 um wide and 197.370 um high, 5.47:1 and 213,053 um2, inside the outline ceiling of 214,700 um2 in the top's sign-off limits (Closure layouts, Top on the frozen slice). The tracker macros stand in two facing pairs, and the pairs stand back to back 0.226 um apart (0.216 um set, rounded up to the site grid), since abutting macros broke the spacing rules. A band of 2.16 um (8 rows, a whole number of M2 and M4 tracks) along the north and south edges holds the top's port buffers, right across from the slice pins they serve. Every port that switches has a buffer of its own at both levels. The channels are 11.772 um, inside the specification's 12 um, and the relay registers are fenced into them. Their rows are too short for the stock tap step, so the top's floorplan script places a tap in every channel row segment. The fences are kept through the scan swap, which rebuilds each flop, and released as the clock-tree stage opens (commit a2aed87), because repair buffers kept out of a fence had sent the broadcast hop back and forth along its channel (Closure layouts, Top on the frozen slice).
 
 Inside the slice:
 
-- The four merge-buffer macros stand in two columns, one bank a column, 2 um from the east and west edges, the west column mirrored (MY) and the east one in R0, so that both face the central corridor with their pins.
-- The corridor, about 113 um wide, carries the completion path from ``cpl_in`` and the three regfiles at the north edge, through ``realign`` and ``release`` between the columns, to ``cpl_arb`` and ``cpl_out`` at the south edge. The request path runs north in the same corridor from ``req_in`` to ``hdr_out``.
+- The four merge-buffer macros stand in two columns, one bank a column, the west column mirrored (MY) and the east one in R0, so that both face the central corridor with their pins. The west column stands 8.1 um inside the core, leaving a band for the interface registers, and the east column stands against the core's east edge. Both stand on a band of 10.8 um of rows along the south edge for the port registers.
+- The corridor, 168.06 um wide between the columns in the frozen slice, carries the completion path from ``cpl_in`` and the three regfiles at the north edge, through ``realign`` and ``release`` between the columns, to ``cpl_arb`` and ``cpl_out`` at the south edge. The request path runs north in the same corridor from ``req_in`` to ``hdr_out``.
 - The upper macro of each column stands 0.096 um above the lower one. Abutting, its lowest pin lay 0.048 um from the lower macro's M4 obstruction, where wide metal needs 0.072 um.
 - Every macro has a 1.08 um halo, 2.16 um on its pin edge, and soft blockages close the mouths of the channels between macros. M5 is blocked over the regfiles' pin edges while the slice is routed, so that their pins are reached on M4 from the side and not through a via from above, which broke spacing to the macro's own supply shapes. A spare-cell area lies between the merge buffer's read pins and ``cpl_arb`` for the ECO.
 
@@ -332,24 +332,26 @@ Pins:
      - use
    * - slice north
      - M5, 0.048 um pitch
-     - 854 fabric signals and ``clk_core`` at the middle
-     - 3,915 tracks, 1,905 pins on every other track clear of the straps
-     - 45%
+     - 854 fabric signals and ``clk_core`` at the middle: 855
+     - 5,101 tracks, 4,663 of them clear of the straps, 2,331 pins on every other clear track
+     - 37%
    * - slice south
      - M5
-     - 855 port signals
-     - 1,905 pins
-     - 45%
+     - 783 port signals, ``cpl_hdr`` without the reserved bits 127:56, which the top ties
+     - 2,331 pins
+     - 34%
    * - slice west
      - M4, 0.048 um pitch
-     - 181 slice-to-top signals, 24 scan, 2 scan control, ``slice_id``, ``rst_core_n``: 210
-     - 3,015 tracks, 1,507 pins
-     - 14%
+     - 181 slice-to-top signals, 48 scan, 2 scan control, 2 ``slice_id``, ``rst_core_n``: 234
+     - 3,932 tracks, 1,966 pins
+     - 12%
    * - top west
      - M4
-     - 132 configuration, 3 clock and reset, 110 scan and scan control: 245
-     - 3,127 tracks, 1,563 pins
-     - 16%
+     - 132 configuration, 3 clock and reset, 204 scan, 2 scan control: 341
+     - 4,112 tracks, 2,056 pins
+     - 17%
+
+The signal counts are those of the committed pin orders (``flow/slice/pin_order.txt``, ``flow/top/pin_order.txt``), and the frozen layouts have the same pins on each edge. The top has 855 port signals under each slice, because its ``cpl{p}_hdr`` keeps all 128 bits. Capacities count the tracks across each die edge of the frozen layouts. An M5 track is clear of the straps when a wire of minimum width on it keeps the 0.072 um that wide metal needs. The flow spreads each edge's pins evenly over the stretches that it leaves open, closed near the corners and over macros within 5 um of the edge, so the frozen slice's pins stand 0.19 to 0.24 um apart on the north edge, 0.29 to 0.34 um on the south and 0.77 to 0.82 um on the west.
 
 Each bus is ordered by bit so that it runs straight to its registers. The north and south edges need no M3 pins.
 
@@ -368,7 +370,7 @@ Power
    * - slice macros (4 x 4 + 3 x 2 mW)
      - 22 mW
      -
-   * - slice standard cells (estimate from the plan's 9,000 flops, to be replaced by the workload's power run on 21,910)
+   * - slice standard cells (estimate from the plan's 9,000 flops)
      - 15 mW
      - 0.74 W/mm2 over the cell area
    * - slice
@@ -381,36 +383,38 @@ Power
      - 160 mW
      - 1.21 W/mm2 over the strip
 
-The standard-cell figures are estimates until the workload's power run gives them. Over the merge-buffer columns the density is twice the block's mean, which is why a bump stands over each column.
+The standard-cell figures are planning estimates. The workload's power run gave 87.7 mW for the frozen slice (run record Closing sign-off of the slice), against the 37 mW above, and 86.9 mW for the layout of commit 7d26b92, 49.9 mW of it in the macros (First full sign-off). The densities in the table, and the drop estimates below that use them, still rest on the planning figures. Over the merge-buffer columns the density is twice the block's mean, which is why a bump stands over each column.
 
 The specification allows 3% static drop per rail, 21 mV at 0.7 V. The drops of the two levels add, so we share the limit as 0.8% (5.6 mV) in the slice and 2.2% (15.4 mV) at the top. The top carries the whole block's current from its bumps, while the slice only spreads it from its straps.
 
-Grid. The slice has M1 and M2 rails on every row and VDD/VSS strap pairs on M5 every 10.8 um, which are its supply pins. The top runs an M8/M9 mesh over the whole strip and reaches the slice straps through M6/M7 stacks. Its analysis feeds at strap points under each bump pad, with bumps on each rail at most 50 um apart and one over each merge-buffer column.
+Grid. The slice has M1 and M2 rails on every row and VDD/VSS strap pairs on M5 every 5.4 um, which are its supply pins (``flow/slice/pdn.tcl``, 45 pairs in the frozen slice's LEF and DEF). The top runs an M8/M9 mesh over the whole strip and reaches the slice straps through M6/M7 stacks. Its analysis feeds at strap points under each bump pad, with bumps on each rail at most 50 um apart and one over each merge-buffer column.
 
-The slice's drop is set by the strap pitch. From the kit's layer resistances (M1 and M2 rails in parallel, 27.9 ohm/um; M4 macro supply stripes about 5.1 ohm/um; 46 ohm in the via stack from M2 to M5):
+The slice's local drop is set by the strap pitch. From the kit's layer resistances (M1 and M2 rails in parallel, 27.9 ohm/um; M4 macro supply stripes about 5.1 ohm/um; 46 ohm in the via stack from M2 to M5) and the planning densities at 0.7 V (0.74 W/mm2 over the cells, 2.57 W/mm2 over a merge-buffer macro):
 
 .. list-table::
    :header-rows: 1
 
    * - path
+     - drop at 5.4 um
      - drop at 10.8 um
-     - drop at 21.6 um
    * - row rail between straps
+     - 0.03 mV
      - 0.12 mV
-     - 0.47 mV
    * - via stack to the strap
+     - 0.07 mV
      - 0.14 mV
-     - 0.28 mV
    * - merge-buffer supply stripe between straps
+     - 0.05 mV
      - 0.21 mV
-     - 0.82 mV
 
-The 10.8 um pitch keeps the slice near 0.5 mV, well inside its 5.6 mV, and takes about 3% of the M5 tracks. The merge-buffer macros set the pitch: their M4 stripes run the width of the macro, and a wider pitch leaves them fed from one strap.
+The rail and stripe drops grow with the square of the pitch and the via drop with the pitch. At 5.4 um the three paths come to about 0.15 mV, against about 0.5 mV at 10.8 um. A strap pair with its gap is 0.312 um wide, 5.8% of the pitch, and with the spacing of wide metal the 45 pairs close 438 of the slice's 5,101 M5 tracks (8.6%). The merge-buffer macros need the straps close, because their M4 stripes run the width of the macro (33.25 um), and six pairs cross each macro at this pitch.
+
+Sign-off's analysis of the frozen slice gave 0.74% on VDD and 0.76% on VSS against the 0.8% share, about 5.2 and 5.3 mV of the 5.6 mV (run record Closing sign-off of the slice). The three local paths are a small part of that. Most of the drop lies outside this estimate, which leaves out the straps themselves and their feed, and the current is well above the planning figure. We have not split the measured drop by path. By the estimate, doubling the pitch would add about 0.35 mV (0.05 points), more than the 0.04 points left on VSS.
 
 Clocks
 ------
 
-The slice tree starts at the ``clk_core`` pin in the middle of the slice's north edge. SRAM clock pins are on the register tree. The top tree drives the four slice pins, 54 to 346 um from the block's ``clk_core`` pin, at one latency and balances its own registers against the slice registers, using the latency from the slice's timing view.
+The slice tree starts at the ``clk_core`` pin in the middle of the slice's north edge. SRAM clock pins are on the register tree. The top tree drives the four slice pins, 98 to 415 um along the north edge from the block's ``clk_core`` pin in the frozen top, at one latency and balances its own registers against the slice registers, using the latency from the slice's timing view.
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +468,10 @@ Every budget counts from the mean clock arrival at the registers, with a minimum
      -
      - 500 ps in and out
      - 470 ps
+   * - scan ports, functional mode
+     - 250 ps
+     - 500 ps
+     - 470 ps
    * - scan ports, shift mode at 10 ns
      - 4,000 ps
      - 4,000 ps
@@ -471,9 +479,9 @@ Every budget counts from the mean clock arrival at the registers, with a minimum
    * - ``rst_core_n``, ``rst_ref_n``
      - asynchronous
      - asynchronous
-     - max delay 500 ps to the synchronizer, no hold check
+     - max delay 1,000 ps from the pin to every synchronizer, one core period, no hold check
 
-Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF. The 370 ps left on the fabric outputs is the tightest, so their output registers sit at the north edge.
+In functional mode the scan ports are the exception to the 50 ps step. A chain end that meets the slice's 500 ps reaches the slice pin within 470 ps of the clock, and the top's 250 ps then leaves 250 ps for the wire and the ``scan_en`` gate from the farthest slice to the west edge. The reset bound is one core period at both levels (``constraints/slice.sdc``, ``constraints/top.sdc``). Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF. The 370 ps left on the fabric outputs is the tightest, so their output registers sit at the north edge.
 
 Resets
 ------
@@ -493,15 +501,15 @@ Chains hold at most 1,000 flops and never mix clocks.
      - chains
      - flops a chain
    * - slice
-     - 21,910 (first synthesis)
+     - 21,805 (frozen netlist)
      - 24 (``scan_in[23:0]``)
-     - 912 to 921
+     - 908 or 909, and 916 on chain 1
    * - top
-     - 4,776 (tracker 3,347, relays about 880, units about 500)
+     - 4,790 (tracker 3,347, relays 892, units 539, reset synchronizers 12)
      - 6 (``scan_in[5:0]``)
-     - 952 or 953, and 1 on the ``clk_ref`` chain
+     - 955 or 956, and 1 on the ``clk_ref`` chain
 
-The slice's 21,910 flops, less its two pairs of reset-synchronizer flops, take 24 chains of 912 to 921 flops. The top's 4,763 scanned ``clk_core`` flops take five chains of 952 or 953. The time toggle is the only ``clk_ref`` flop and sits alone on the sixth chain, because no chain mixes clocks. The reset synchronizer flops stay out of the chains. Shift at 100 MHz takes about 9.2 us a pattern through the longest chain.
+The slice's 21,805 flops less its two pairs of reset-synchronizer flops, with the eight spare flops of the ECO area added, take 24 chains, 21,809 flops in all. Chain 1 holds the spare flops and has 916, and the other chains have 908 or 909. The top's 4,777 scanned ``clk_core`` flops take five chains of 955 or 956. The time toggle is the only ``clk_ref`` flop and sits alone on the sixth chain, because no chain mixes clocks. The reset synchronizer flops stay out of the chains. The lengths are those of the chain lists of the routed levels, the slice of commit 39efbdd and the top of commit a2aed87 on it. Shift at 100 MHz takes about 9.6 us a pattern through the longest chain, 956 flops at the top.
 
 At the top, every slice's scan inputs and outputs pass through gates held by ``scan_en``. Outside shift their long wires along the strip neither toggle nor form a functional path.
 
@@ -525,7 +533,7 @@ The specification allows at most 32% SLVT cells. We hold 7 points back for the E
 ECO provisions
 --------------
 
-The base arbiter keeps slack on the path from the merge buffer's read port to ``cpl_out``, where the aging rule (a 5-bit count of consecutive unsplit grants) goes. Spare cells beside ``cpl_arb`` include at least eight spare flops on existing clock leaves and in the scan chains, and about 100 mixed gates. The ECO is a script on the routed database that adds or moves at most 250 cells and leaves the clock tree untouched.
+The base arbiter keeps slack on the path from the merge buffer's read port to ``cpl_out``, where the aging rule (a 5-bit count of consecutive unsplit grants) goes. Spare cells beside ``cpl_arb`` include eight spare flops on existing clock leaves and in the scan chains, and 100 mixed gates. The ECO is a script on the routed database that adds or moves at most 250 cells and leaves the clock tree untouched.
 
 ECO stage
 ---------
@@ -553,11 +561,11 @@ The aging rule goes into the routed slice by a script (``make eco-slice``) that 
 
 The cut nets are found by their function, not by name, in either polarity, so the script reruns on a new base database. The patch plan simulates the base netlist over random register states, finds the nets that carry each signal, and checks the patched netlist against the netlist that synthesis makes of the ECO revision at every register input, macro pin and port before any layout work. Where synthesis has used the arbiter's inputs beyond the cut nets, the plan masks those inputs pin by pin, taking first the pin that removes the most differing patterns. The gates that read the drained beat take the form that suits the polarity in which the base carries ``drain_valid``, so none waits for an inverter. The routed ECO netlist is then proved equal to the patched RTL (``make equiv-routed-eco-slice``).
 
-The spare area lies 10.8 um above the south edge, on the corridor's centre line, but placement put the arbiter's grant logic about 95 um further north. The count's top bit is read by the grant logic in the same cycle. With that bit on a spare flop, the arbiter's worst path lost 26 ps even with the gates beside the grant logic (run record Arbiter ECO on the routed slice), so that bit's flop and the gates that the grant logic reads are new cells beside it. The new flop joins the clock leaf of the arbiter's register with the earliest clock within 20 um of the grant logic, and that register's scan chain, right behind it. The top bit launches into the grant logic, and its own next state has time to spare. The four lower bits use spare flops and the rest of the count uses spare gates, which only slow signals reach.
+The spare area lies 10.8 um above the south edge, on the corridor's centre line, but placement put the arbiter's grant logic about 95 um further north. The frozen slice keeps both. Its spare area spans (118.4, 11.9) to (134.6, 17.3) um, and the arbiter's ``last_unsplit_ur`` and ``ur_held`` registers stand at y = 111 and 116 um. The count's top bit is read by the grant logic in the same cycle. With that bit on a spare flop, the arbiter's worst path lost 26 ps even with the gates beside the grant logic (run record Arbiter ECO on the routed slice), so that bit's flop and the gates that the grant logic reads are new cells beside it. The new flop joins the clock leaf of the arbiter's register with the earliest clock within 20 um of the grant logic, and that register's scan chain, right behind it. The top bit launches into the grant logic, and its own next state has time to spare. The four lower bits use spare flops and the rest of the count uses spare gates, which only slow signals reach.
 
 Only new cells move in legalization, with every other cell locked. The changed nets are routed incrementally, and the nets that the router names in a marker are routed again. The stage then compares the arbiter's worst setup and hold paths with the base on extracted wires. Where setup has lost slack, a cell on that path takes a faster threshold flavour in place, which moves nothing and needs no new wire. The patch's own cells are taken first, then the slowest cell of the base. The stage fails if either side stays worse than in the base. ``make check-eco-diff`` compares the two DEFs cell by cell and fails above the specification's 250 cells added or moved, or on any clock cell added, removed, moved or resized.
 
-The stage was also run on a base rebuilt from the RTL after the freeze, whose synthesis carries three of the cuts only as complements and reads stage 5's valid beat once more in the drained beat's grant. There the plan masked one further pin, and the ECO routed clean and kept the base's arbiter slack with 13 cells of a faster flavour (run record Arbiter ECO on the routed slice).
+The stage was also run on a base rebuilt from the RTL of commit 5009450, after the first freeze and before the drain queue of sixteen, whose synthesis carries three of the cuts only as complements and reads stage 5's valid beat once more in the drained beat's grant. There the plan masked one further pin, and the ECO routed clean and kept the base's arbiter slack with 13 cells of a faster flavour (run record Arbiter ECO on the routed slice). The frozen slice of commit 39efbdd has not been through the stage yet.
 
 Verification
 ------------
