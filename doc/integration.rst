@@ -133,7 +133,7 @@ The port presents a read only while ``req{p}_np_ready`` is high. The byte count 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are straps on M9, 1.6 um wide, one of each rail every 10.8 um across the whole strip (101 of each in the LEF). Inside, an M8/M9 mesh reaches the slices' supply pins, which are M5 straps, 0.12 um wide, one of each rail every 5.4 um (46 of each in the slice's LEF).
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are straps on M9, 1.6 um wide, one of each rail every 10.8 um across the whole strip (101 of each in the LEF). Inside, an M8/M9 mesh reaches the slices' supply pins, which are M5 straps, 0.12 um wide, one of each rail every 5.4 um (45 of each in the slice's LEF).
 
 The specification allows a static drop of 3% per rail. The drops of the two levels add, so the limit is shared between them:
 

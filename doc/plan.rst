@@ -1,7 +1,7 @@
 Mattoon-P2P plan
 ================
 
-Mattoon-P2P steers peer-to-peer requests from four PCIe Gen5 x16 ingress ports onto the switch fabric and merges the returning completions back into address order. It is built as four copies of one hard partition, the slice ``mattoon_slice``, and a top level ``mattoon_p2p`` that holds configuration, tag-release collection and the completion timeout tracker. We implement it in ASAP7 at 1.0 GHz, about 444,000 routed cells and 32 SRAMs in all (four slices of 100,128 cells and a top of 43,731, run record Closure layouts).
+Mattoon-P2P steers peer-to-peer requests from four PCIe Gen5 x16 ingress ports onto the switch fabric and merges the returning completions back into address order. It is built as four copies of one hard partition, the slice ``mattoon_slice``, and a top level ``mattoon_p2p`` that holds configuration, tag-release collection and the completion timeout tracker. We implement it in ASAP7 at 1.0 GHz with 32 SRAMs. The specification estimates about 122,000 placed cells; the frozen layouts have about 444,000 routed cells, four slices of 100,128 and a top of 43,731, with scan, clock-tree and hold buffers included (run record Closure layouts).
 
 This plan is our specification of the block as we build it, with its floorplan and clocking. What is seen at the ports and registers is in the interface note (Mattoon-P2P interface), which wins where the two differ. Sizes below are those of the frozen RTL and its layouts, and a figure that still rests on the planning estimate says so.
 
