@@ -78,6 +78,8 @@ Attempt G is the closing repair of commit 32f1849 (``closing_repair`` in the top
 
 The three pending rows went with the commit. The slice's DEF, rebuilt with the same flow in a scratch clone, is unchanged byte for byte, since the slice does not set ``closing_repair``.
 
+Flat timing (``make check-flat``, 4 threads) on that top with the frozen slice passes all 65 items: func setup at SS +15.1 ps, now at ``req3_hdr[68]`` into slice 3's ``req_in`` (it was -0.6 ps on the top of a2aed87), hold +25.5 ps at SS and +8.8 ps at FF, port-register skew +27.6 ps against 30. The same top's drc check alone (``--only drc``) passes on the 432 windows that the deck draws of 2,160, so the grid's single-cut stacks and the removed M8 slivers hold, and their two pending rows went too.
+
 Open
 ----
 
