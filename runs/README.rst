@@ -326,3 +326,13 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 0
      - 20 added, 0 moved
      - ``14-eco-frozen-slice.rst``
+   * - clean-checkout sign-off, slice, clone of commit 364b362
+     - slice
+     - SIGNOFF PASS, 27 checks
+     - +7.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 100,128
+     - ``15-clean-checkout-signoff.rst``

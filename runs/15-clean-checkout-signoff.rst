@@ -1,0 +1,61 @@
+Clean-checkout sign-off
+=======================
+
+``make signoff`` was started with ``SIGNOFF_OPTIONS=--record`` in a fresh clone of commit 364b362, with its ``build/`` linked to an empty folder. The target signs off the base slice, the base top, the ECO slice and the ECO top one at a time, then runs the project's own checks on both revisions and writes the hand-off views. Each level goes through ``scripts/signoff_level.sh``, which keeps the content of the level's inputs once its run ends with a verdict, so that a stopped run resumes at the first unfinished level.
+
+While the slice was being signed off, the clone was moved forward to commit e34d208, which brings the ECO plan's changes (*Arbiter ECO on the frozen slice*) and the hand-off target. None of the base levels' inputs differ between the two commits: no file under ``rtl/``, ``tb/``, ``designs/``, ``constraints/``, ``signoff/``, ``flow/common``, ``flow/slice`` or ``flow/top``, and no layout or synthesis make include. Each sub-make of ``make signoff`` reads the tree as it is when it starts, so the later levels run on e34d208.
+
+Slice
+-----
+
+The slice was rebuilt to GDS from the clone; its DEF is byte for byte the frozen slice's (sha256 b65e255d...). Its run took 2 h 11 min:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15      PASS  coverage     3 of 3     PASS  mutants      2 of 2
+   PASS  rtl          6 of 6        PASS  equiv        6 of 6     PASS  gatesim      24 of 24
+   PASS  structure    7 of 7        PASS  crossings    3 of 3     PASS  size         2 of 2
+   PASS  placement    4 of 4        PASS  macros       15 of 15   PASS  grid         7 of 7
+   PASS  routing      5 of 5        PASS  drc          3 of 3     PASS  lvs          7 of 7
+   PASS  power        3 of 3        PASS  ir           2 of 2     PASS  parasitics   3 of 3
+   PASS  corners      11 of 11      PASS  slack        42 of 42   PASS  electrical   13 of 13
+   PASS  clocks       10 of 10      PASS  sdc          20 of 20   PASS  constrained  19 of 19
+   PASS  exceptions   3 of 3        PASS  goals        1 of 1
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run
+     - *Closing sign-off of the slice*
+   * - setup slack, worst mode and corner
+     - +7.6 ps
+     - +7.6 ps
+   * - hold slack
+     - +8.7 ps
+     - +8.7 ps
+   * - IR drop, worst rail, against the 0.8% share
+     - 0.76% (5.3 mV)
+     - 0.76%
+   * - power in the workload
+     - 90.3 mW, 50.0 mW of it in the macros
+     - 87.7 mW
+   * - workload cycles
+     - 17,613
+     - 8,808
+   * - mutants caught, all and control
+     - 100%, 95%
+     - 30 of 30, 19 of 20
+   * - lines and branches covered
+     - 100%, 99.5%
+     - 100%, 99.5%
+
+The layout is the same, so the timing and IR figures repeat; the power and the workload follow the testbench, whose workload now runs three traffic streams. ``lock`` has nothing to compare in a clone with no locked copy beside it; in the project's own tree it passes. The peak memory, summed over the run's processes and sampled every 10 s, was 29.4 GB; the largest single process of the earlier run had reached 12.5 GB. The run shared the machine with a CI trial, a drc run of the top, a flat timing run and helpers' builds of four threads.
+
+Top
+---
+
+Still to come in this run.
