@@ -22,30 +22,32 @@ Sign-off, one whole run a level:
 | clocks, sdc, constrained, exceptions | pass; the timing audit ended 2 h 2 min into the run | clocks alone passed on the top of a2aed87 |
 | verdict | **SIGNOFF PASS**, 27 checks pass; lock (no locked copy beside the clone), frozen, antenna, rebuilt, levels and faults have nothing to judge, and record wrote the run's figures to `runs/signoff.csv` | not signed off yet |
 
-Targets against measured results:
+Targets against measured results, base and ECO revisions:
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup at SS, `clk_core` | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.6 ps at sign-off; top +6.0 ps at sign-off (slack check alone); flat +15.1 ps | *Clean-checkout sign-off*; *Closing repair of the top* |
-| hold at SS and FF | met | slice +8.7 ps at sign-off; top +12.3 ps (slack check alone); flat +8.8 ps at FF | *Clean-checkout sign-off*; *Closing repair of the top* |
-| header rate | 995 permille or more | 1000 | bench `workload`, seed 1, commit fff580f |
-| completion beat rate | 995 permille or more | 988, missed: the least of three traffic streams, 995, 990 and 988 (1000 with in-order completions); 985 to 992 over seeds 1 to 10 | bench `workload`, seed 1; *Beat rate over several traffic streams*, *Completion beat rate* |
-| header latency | 6 cycles at most | 5 | bench `latency` |
-| completion latency | 8 cycles at most | 5 | bench `latency` |
-| slice utilization | 46% at the start | 46.0% at floorplan; die 244.836 x 188.730 um, 46,208 um2 against the outline ceiling of 46,600 | *Clean-checkout sign-off* |
-| top outline | the strip, 214,700 um2 at most | 1,079.460 x 197.370 um, 213,053 um2 | *Closure layouts* |
-| channels between slices | 12 um at most | 11.772 um | `make check-floorplan-routed` |
-| SLVT share | 32% of cells at most | slice 4.48%, top 18.23%, whole block 5.84% of routed standard cells | `scripts/vt_mix.tcl` on the routed DEFs of commit a2aed87 |
-| static IR drop | 3% per rail, shared 0.8% slice and 2.2% top | slice: worst rail 0.76% (estimate: the SRAMs' power is the specification's figure); the top on the frozen slice has had no IR run yet | *Clean-checkout sign-off* |
-| global routing overflow | zero | zero at both levels and in the ECO slice | *Closure layouts*; *Arbiter ECO on the frozen slice* |
-| router markers | none | none at either level; sign-off's routing check passes on the slice | *Clean-checkout sign-off* |
-| slice size | about 28,000 cells; sign-off allows 84,000 synthesized | 80,954 synthesized, 100,128 placed and routed | *Clean-checkout sign-off* |
-| top size | about 10,000 cells; sign-off allows 30,000 synthesized | 19,307 synthesized, 43,717 placed and routed | *Closing repair of the top* |
-| scan shift, every chain | passes | 24 of 24 slice chains and 102 of 102 top chains on the routed netlists of commit a2aed87; 24 of 24 on the routed ECO slice | `make check-scan-slice`, `make check-scan-top` with the routed netlists; *Arbiter ECO on the frozen slice* |
-| no control output unknown after reset | passes | 36 of 36 on the routed netlists of commit a2aed87 | `make check-xprop-placed` with the routed netlists |
-| flat timing across the hierarchy | met | 65 of 65 items on the closing repair's top: func setup +15.1 ps at SS, hold +25.5 ps at SS and +8.8 ps at FF, port-register skew +27.6 ps against 30 | `make check-flat`, *Closing repair of the top* |
-| ECO cells added or moved | 250 at most | 20 added, 0 moved, no clock cell touched | *Arbiter ECO on the frozen slice* |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not yet run whole on the frozen slice | *Clean-checkout sign-off* |
+| target | specification | base | ECO | run |
+|---|---|---|---|---|
+| setup at SS, `clk_core` | 1.0 GHz, 5% OCV, 30 ps uncertainty | slice +7.6 ps at sign-off; top +6.0 ps at sign-off (slack check alone); flat +15.1 ps | slice +7.2 ps in the layout's own timing, arbiter +91.5 ps; no sign-off run yet | *Clean-checkout sign-off*; *Closing repair of the top*; *Arbiter ECO on the frozen slice* |
+| hold at SS and FF | met | slice +8.7 ps at sign-off; top +12.3 ps (slack check alone); flat +8.8 ps at FF | slice +8.9 ps in the layout's own timing | as above |
+| header rate | 995 permille or more | 1000 | 1000 | bench `workload`, seed 1: base in the slice's sign-off run (*Clean-checkout sign-off*), ECO by `make bench-eco` at commit bea8fa9 |
+| completion beat rate | 995 permille or more | 988, missed: the least of three traffic streams, 995, 990 and 988 (1000 with in-order completions); 985 to 992 over seeds 1 to 10 | 987, missed: streams 994, 987 and 992 | as above; *Beat rate over several traffic streams*, *Completion beat rate* |
+| header latency | 6 cycles at most | 5 | 5 | bench `latency`, the same runs |
+| completion latency | 8 cycles at most | 5 | 5 | bench `latency`, the same runs |
+| aging rule | a split completion wins after 16 unsplit grants | not in this revision | 16 | bench `workload`, `FIGURE aging_grants`, the same run |
+| ECO cells added or moved | 250 at most | - | 20 added, 0 moved, no clock cell touched | *Arbiter ECO on the frozen slice* |
+| slice utilization | 46% at the start | 46.0% at floorplan; die 244.836 x 188.730 um, 46,208 um2 against the outline ceiling of 46,600 | the same outline | *Clean-checkout sign-off* |
+| top outline | the strip, 214,700 um2 at most | 1,079.460 x 197.370 um, 213,053 um2 | the base top | *Closure layouts* |
+| channels between slices | 12 um at most | 11.772 um | the base top | `make check-floorplan-routed` |
+| SLVT share | 32% of cells at most | slice 4.48%, top 18.23%, whole block 5.84% of routed standard cells | not yet measured | `scripts/vt_mix.tcl` on the routed DEFs of commit a2aed87 |
+| static IR drop | 3% per rail, shared 0.8% slice and 2.2% top | slice: worst rail 0.76% (estimate: the SRAMs' power is the specification's figure); top not yet run | not yet run | *Clean-checkout sign-off* |
+| global routing overflow | zero | zero at both levels | zero | *Closure layouts*; *Arbiter ECO on the frozen slice* |
+| router markers | none | none at either level | none | *Clean-checkout sign-off*; *Arbiter ECO on the frozen slice* |
+| slice size | about 28,000 cells; sign-off allows 84,000 synthesized | 80,954 synthesized, 100,128 placed and routed | 20 cells more | *Clean-checkout sign-off* |
+| top size | about 10,000 cells; sign-off allows 30,000 synthesized | 19,307 synthesized, 43,717 placed and routed | the base top | *Closing repair of the top* |
+| scan shift, every chain | passes | 24 of 24 slice chains and 102 of 102 top chains on the routed netlists of commit a2aed87 | 24 of 24 on the routed ECO slice | `make check-scan-slice`, `make check-scan-top`; *Arbiter ECO on the frozen slice* |
+| no control output unknown after reset | passes | 36 of 36 on the routed netlists of commit a2aed87 | not yet run | `make check-xprop-placed` with the routed netlists |
+| flat timing across the hierarchy | met | 65 of 65 items: func setup +15.1 ps at SS, hold +25.5 ps at SS and +8.8 ps at FF, port-register skew +27.6 ps against 30 | not yet run | `make check-flat`, *Closing repair of the top* |
+| equivalence of the routed slice | proved | proved | proved (`make equiv-routed-eco-slice`) | sign-off's equiv check; *Arbiter ECO on the frozen slice* |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: not yet run whole | not yet run | *Clean-checkout sign-off* |
 
 ### ECO revision
 
