@@ -132,16 +132,7 @@ detailed_placement
 # paths took most of the hold buffers. Each chain keeps its registers, and
 # takes those on one leaf net in a row, in the order in which it first
 # reached the leaf.
-set handle [open [file join $results_dir $place_input.chains] r]
-set chains {}
-while {[gets $handle line] >= 0} {
-  if {[regexp {^chain (\d+) clock (\S+) length \d+} $line -> index root]} {
-    lappend chains [list $index $root {}]
-  } else {
-    lset chains end 2 [concat [lindex $chains end 2] [list [string trim $line]]]
-  }
-}
-close $handle
+set chains [read_chains [file join $results_dir $place_input.chains]]
 
 # A chain must not end on the first stage of a synchronizer.
 proc from_other_clock {inst root} {

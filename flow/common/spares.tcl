@@ -179,16 +179,7 @@ puts "spares: [llength $gates] gates and [llength $flops] flops"
 # SPARE FLOPS IN A CHAIN
 # They go in after the chain flop nearest the area, on its clock and its scan
 # enable branch, and the chain list is written anew with them.
-set handle [open [file join $results_dir 6_scan_stitch.chains] r]
-set chains {}
-while {[gets $handle line] >= 0} {
-  if {[regexp {^chain (\d+) clock (\S+) length \d+} $line -> index root]} {
-    lappend chains [list $index $root {}]
-  } else {
-    lset chains end 2 [concat [lindex $chains end 2] [list [string trim $line]]]
-  }
-}
-close $handle
+set chains [read_chains [file join $results_dir 6_scan_stitch.chains]]
 
 set root [clock_root [[lindex $flops 0] findITerm CLK]]
 set centre_x [dbu [expr {($area_x0 + $area_x1) / 2.0}]]
@@ -233,15 +224,7 @@ foreach inst $flops {
 $next connect $previous
 lset chains $chain_index 2 [linsert $names [expr {$position + 1}] {*}[lmap inst $flops {$inst getName}]]
 
-set handle [open [file join $results_dir 7_spares.chains] w]
-foreach chain $chains {
-  lassign $chain index chain_root names
-  puts $handle "chain $index clock $chain_root length [llength $names]"
-  foreach name $names {
-    puts $handle "  $name"
-  }
-}
-close $handle
+write_chains [file join $results_dir 7_spares.chains] $chains
 puts "spare flops join chain $chain_index after $after_name"
 
 save_stage 7_spares

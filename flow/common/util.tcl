@@ -444,3 +444,33 @@ proc stronger_cell {name} {
   }
   return $best
 }
+
+# SCAN CHAIN FILES
+# A chain file holds a line "chain INDEX clock ROOT length N" for each chain,
+# followed by its flops, one a line, from scan_in to scan_out. A chain is
+# kept as the list {index root names}.
+proc read_chains {file} {
+  set handle [open $file r]
+  set chains {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^chain (\d+) clock (\S+) length \d+} $line -> index root]} {
+      lappend chains [list $index $root {}]
+    } else {
+      lset chains end 2 [concat [lindex $chains end 2] [list [string trim $line]]]
+    }
+  }
+  close $handle
+  return $chains
+}
+
+proc write_chains {file chains} {
+  set handle [open $file w]
+  foreach chain $chains {
+    lassign $chain index root names
+    puts $handle "chain $index clock $root length [llength $names]"
+    foreach name $names {
+      puts $handle "  $name"
+    }
+  }
+  close $handle
+}

@@ -138,16 +138,7 @@ set spare_flops [lmap name [lsort -dictionary [lmap inst $spare_flops {$inst get
 puts "free spares: [llength $spare_flops] flops, [llength [concat {*}[dict values $spares]]] gates"
 
 # SCAN CHAINS OF THE BASE
-set handle [open $::env(ECO_BASE_CHAINS) r]
-set chains {}
-while {[gets $handle line] >= 0} {
-  if {[regexp {^chain (\d+) clock (\S+) length \d+} $line -> index root]} {
-    lappend chains [list $index $root {}]
-  } else {
-    lset chains end 2 [concat [lindex $chains end 2] [list [string trim $line]]]
-  }
-}
-close $handle
+set chains [read_chains $::env(ECO_BASE_CHAINS)]
 
 # AGE COUNT FLOPS
 # Spare flops are already on a leaf of the tree and in a scan chain, so only
@@ -576,18 +567,11 @@ if {$slack < $base_arbiter_slack || $hold < $base_arbiter_hold} {
 # SCAN CHAINS
 # The chain list of the base, with the spare flops under their new names and
 # the new flop in its place.
-set handle [open [file join $results_dir 9_cts.chains] w]
-foreach chain $chains {
+set chains [lmap chain $chains {
   lassign $chain index root names
-  puts $handle "chain $index clock $root length [llength $names]"
-  foreach name $names {
-    if {[dict exists $renamed $name]} {
-      set name [dict get $renamed $name]
-    }
-    puts $handle "  $name"
-  }
-}
-close $handle
+  list $index $root [lmap name $names {expr {[dict exists $renamed $name] ? [dict get $renamed $name] : $name}}]
+}]
+write_chains [file join $results_dir 9_cts.chains] $chains
 
 # The antenna, fill and final stages of the base flow go on from here, so
 # the routed database takes the name that the antenna stage reads.
