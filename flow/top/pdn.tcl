@@ -29,37 +29,11 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# M8 SLIVERS
-# Between the slices' halos and the core's north and south edges pdngen also
-# lays M8 strips 50 to 100 nm tall, broken at every M9 strap, and their 40 nm
-# gaps break the M8 spacing rule. The full straps carry the current, so the
-# slivers go, with the vias that land on them.
-set block [ord::get_db_block]
-set slivers 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    set thin {}
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box getDY] < [dbu 1.0]} {
-        lappend thin $box
-      }
-    }
-    foreach sliver $thin {
-      foreach box [$swire getWires] {
-        set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {![$box isVia] || $center_y < [$sliver yMin] || $center_y > [$sliver yMax] ||
-            $center_x < [$sliver xMin] || $center_x > [$sliver xMax]} {
-          continue
-        }
-        set via [$box getBlockVia]
-        if {$via ne "NULL" && "M8" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
-          odb::dbSBox_destroy $box
-        }
-      }
-      odb::dbSBox_destroy $sliver
-      incr slivers
-    }
-  }
-}
-puts "M8 slivers removed: $slivers"
+# M8 OVER THE PORT BANDS
+# Between the slices' halos and the core's north and south edges pdngen lays
+# M8 strips 50 to 200 nm tall. They are the only M8 over the port bands, and
+# the bands' rails reach the mesh through them alone: with the strips taken
+# out, sign-off's IR check read 4.1 V of drop on VDD in the south band and
+# 1.35 V on VSS in the north band. The two strips over the north band stand
+# 40 nm apart, which the deck's M8.S.5 rule judges; they stay, and the rule
+# is listed as open.
