@@ -58,4 +58,19 @@ The layout is the same, so the timing and IR figures repeat; the power and the w
 Top
 ---
 
-Still to come in this run.
+The top was rebuilt from the clone on the slice's views. The closing repair did what it had done on the top of attempt G (*Closing repair of the top*), and the DEF is that top's, byte for byte. Its run took 58 minutes, with a peak of 25.4 GB summed over its processes:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42      PASS  electrical   13 of 13   PASS  clocks       16 of 16
+   PASS  bench        16 of 16      PASS  gatesim      24 of 24   PASS  mutants      2 of 2
+   PASS  drc          3 of 3        PASS  lvs          7 of 7     PASS  levels       1 of 1
+   PASS  grid         7 of 7        PASS  power        4 of 4     PASS  routing      5 of 5
+   FAIL  ir           0 of 2 items passed, 1532 s
+         fail drop/VDD: 592.02 % (at most 2.2), 4.14e+03 mV at hold33200 (1077.06, 2.43)
+         fail drop/VSS: 192.15 % (at most 2.2), 1.35e+03 mV at hold48083 (1065.88, 194.4)
+   SIGNOFF FAIL top (not signed off): 26 passed; failed: ir; open: goals; ...
+
+Setup is +6.0 ps and hold +12.3 ps, as in the slack check alone; ``goals`` is open on the beat rate, as listed. The drc check passes because this grid had lost the thin M8 strips over the port bands (commit d460dac), and so has the IR check's failure: those strips are the only M8 over the bands, and without them the rails of the band rows reach the mesh only along their own M1 and M2 followpins, from the channels and the west end. The worst cells stand at the east end of the south band (VDD) and of the north band (VSS). ``grid`` passes because every shape is still connected. The top's first whole run, on the layout of commit 7d26b92, had the strips and passed IR.
+
+Commit afa0c30 keeps the strips again. The two strips over the north band stand 40 nm apart, which the deck's M8.S.5 rule judges (2 markers on 432 windows of a trial top), so that rule goes back on the pending list with its cause. A top built from that commit in a scratch clone is checked below.

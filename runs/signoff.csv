@@ -24,3 +24,28 @@ slice,setup_slack_ns,0.007648
 slice,synth_cells,80954
 slice,timed_endpoints,91627
 slice,wire_length_um,920656
+top,bench_beat_rate_in_order_permille,1000
+top,bench_beat_rate_permille,988
+top,bench_beat_rate_stream1_permille,995
+top,bench_beat_rate_stream2_permille,990
+top,bench_beat_rate_stream3_permille,988
+top,bench_completion_latency_cycles,5
+top,bench_cycles,17613
+top,bench_header_latency_cycles,5
+top,bench_header_rate_permille,1000
+top,bench_workload_beat_start_ns,4168
+top,bench_workload_end_ns,6168
+top,bench_workload_header_start_ns,595
+top,cell_area_um2,5236.87
+top,core_area_um2,207556
+top,die_area_um2,213053
+top,excepted_endpoints,52
+top,exceptions,8
+top,hold_slack_ns,0.012323
+top,max_delays_ns,1
+top,period_ns,1
+top,power_mw,391.396
+top,setup_slack_ns,0.00602
+top,synth_cells,19299
+top,timed_endpoints,32894
+top,wire_length_um,724160
