@@ -74,3 +74,16 @@ The top was rebuilt from the clone on the slice's views. The closing repair did 
 Setup is +6.0 ps and hold +12.3 ps, as in the slack check alone; ``goals`` is open on the beat rate, as listed. The drc check passes because this grid had lost the thin M8 strips over the port bands (commit d460dac), and so has the IR check's failure: those strips are the only M8 over the bands, and without them the rails of the band rows reach the mesh only along their own M1 and M2 followpins, from the channels and the west end. The worst cells stand at the east end of the south band (VDD) and of the north band (VSS). ``grid`` passes because every shape is still connected. The top's first whole run, on the layout of commit 7d26b92, had the strips and passed IR.
 
 Commit afa0c30 keeps the strips again. The two strips over the north band stand 40 nm apart, which the deck's M8.S.5 rule judges (2 markers on 432 windows of a trial top), so that rule goes back on the pending list with its cause. A top built from that commit in a scratch clone is checked below.
+
+A top built with ``make final-top`` from commit afa0c30 in a scratch clone, on the same slice views, has the strips again and 43,718 cells; its closing repair did the same three things. Sign-off's checks alone on it (``--only ir,grid,slack,electrical,lvs,drc``):
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 238 s
+   PASS  electrical   13 of 13 items passed, 346 s
+   PASS  slack        42 of 42 items passed, 347 s
+   PASS  ir           2 of 2 items passed, 1672 s
+   PASS  lvs          7 of 7 items passed, 1763 s
+
+The IR analysis gave 2.07% on VDD and 2.02% on VSS against the top's 2.2% share; with the slice's 0.76% the rails add up to 2.83% against 3%. Its drc check had not finished when this record was written. The clean-checkout clone was then moved to commit cd2c13d and ``make signoff`` resumed in it; the ECO slice's run, which had just begun, was stopped for that, and both ECO levels follow the top again.
+

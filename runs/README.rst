@@ -336,3 +336,23 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 0
      - 100,128
      - ``15-clean-checkout-signoff.rst``
+   * - clean-checkout sign-off, top, clone of commit e34d208
+     - top
+     - SIGNOFF FAIL on ir alone
+     - +6.0
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 43,717
+     - ``15-clean-checkout-signoff.rst``
+   * - top of commit afa0c30, the grid's band strips kept; ir, grid, slack, electrical, lvs alone
+     - top
+     - GDS; those checks pass
+     - +6.0
+     - 0
+     - +12.3
+     - 0
+     - -
+     - 43,718
+     - ``15-clean-checkout-signoff.rst``

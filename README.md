@@ -8,19 +8,19 @@ The routed top (`make pictures-routed`): the top's own logic and the tracker SRA
 
 ## Status
 
-The RTL is frozen at commit 39efbdd (see `doc/plan.rst`, RTL freeze): 12 windows a slice, unmatched reads through the non-posted queue, the release generation checked by the tracker, and a drain queue of sixteen. `make signoff` now runs every level of both revisions, one sign-off at a time, and resumes at the first level whose inputs changed since its last finished run. A clean-checkout run of it started at commit 364b362 with `--record`; its clone was moved to commit e34d208 while the slice ran, which changes none of the base levels' inputs. That run is still going: the slice has passed, the top is next, then the ECO slice and top, the own checks of both revisions and the hand-off views (run record *Clean-checkout sign-off*). The run records are in `runs/`. CI (`.ci/run` on a clean clone with an empty home folder) passed in 25 minutes at commit 6013743, on a machine that was running that sign-off, a drc run and two helpers' builds at the same time. The SRAMs have typical views only, so every slack on a path through one, and the power and IR drop, are estimates.
+The RTL is frozen at commit 39efbdd (see `doc/plan.rst`, RTL freeze): 12 windows a slice, unmatched reads through the non-posted queue, the release generation checked by the tracker, and a drain queue of sixteen. `make signoff` runs every level of both revisions, one sign-off at a time, and resumes at the first level whose inputs changed since its last finished run. A clean-checkout run of it (`SIGNOFF_OPTIONS=--record`, clone of commit 364b362, moved to e34d208 while the slice ran) gave SIGNOFF PASS for the slice and SIGNOFF FAIL for the top, on IR drop alone: the grid had lost its M8 strips over the port bands (run record *Clean-checkout sign-off*). Commit afa0c30 keeps them; on a top built from it in a scratch clone, sign-off's ir, grid, slack, electrical and lvs checks pass, drc is still running. The same clone has been moved to commit cd2c13d and resumed: the slice keeps its run, and the top, then the ECO levels, the own checks and the hand-off views follow. The run records are in `runs/`. CI (`.ci/run` on a clean clone with an empty home folder) passed in 25 minutes at commit 6013743, on a machine that was running that sign-off, a drc run and two helpers' builds at the same time. The SRAMs have typical views only, so every slack on a path through one, and the power and IR drop, are estimates.
 
 Sign-off, one whole run a level:
 
-| check group | slice, clean-checkout run (*Clean-checkout sign-off*) | top on the frozen slice, closing repair of commit 32f1849 (*Closing repair of the top*) |
-|---|---|---|
-| bench, coverage, mutants | pass: 15 of 15 runs through the top, lines 100% and branches 99.5%, mutants 100% and control mutants 95% | whole run still to come |
-| rtl, equiv, gatesim, structure, crossings | pass; gate-level simulation 24 of 24 | whole run still to come |
-| placement, macros, grid, routing, drc, lvs | pass; the deck finds no marker outside the classes that stock blocks break too | drc alone passes on 432 of 2,160 windows, the grid's single-cut stacks included |
-| power, ir | pass: 90.3 mW in the workload, worst rail 0.76% against the slice's 0.8% share | whole run still to come |
-| slack, corners, parasitics, electrical | pass: setup +7.6 ps, hold +8.7 ps | slack and electrical alone pass: setup +6.0 ps, hold +12.3 ps |
-| clocks, sdc, constrained, exceptions | pass; the timing audit ended 2 h 2 min into the run | clocks alone passed on the top of a2aed87 |
-| verdict | **SIGNOFF PASS**, 27 checks pass; lock (no locked copy beside the clone), frozen, antenna, rebuilt, levels and faults have nothing to judge, and record wrote the run's figures to `runs/signoff.csv` | not signed off yet |
+| check group | slice, clean-checkout run (*Clean-checkout sign-off*) | top, clean-checkout run on the layout of commit 364b362 | top of commit afa0c30, checks run alone |
+|---|---|---|---|
+| bench, coverage, mutants | pass: 15 of 15 runs through the top, lines 100% and branches 99.5%, mutants 100% and control mutants 95% | pass: 16 of 16 | not run |
+| rtl, equiv, gatesim, structure, crossings | pass; gate-level simulation 24 of 24 | pass; gate-level simulation 24 of 24 | not run |
+| placement, macros, grid, routing, drc, lvs, levels | pass; the deck finds no marker outside the classes that stock blocks break too | pass | grid and lvs pass; drc running |
+| power, ir | pass: 90.3 mW in the workload, worst rail 0.76% against the slice's 0.8% share | power passes (391 mW for the whole block); ir fails, 592% of the top's 2.2% share on VDD, 192% on VSS | ir passes: VDD 2.07%, VSS 2.02% against 2.2% |
+| slack, corners, parasitics, electrical | pass: setup +7.6 ps, hold +8.7 ps | pass: setup +6.0 ps, hold +12.3 ps | slack and electrical pass, the same figures |
+| clocks, sdc, constrained, exceptions | pass; the timing audit ended 2 h 2 min into the run | pass | not run |
+| verdict | **SIGNOFF PASS**, 27 checks pass; lock (no locked copy beside the clone), frozen, antenna, rebuilt, levels and faults have nothing to judge, and record wrote the run's figures to `runs/signoff.csv` | SIGNOFF FAIL on ir, 26 checks pass, goals open on the beat rate | whole run in progress |
 
 Targets against measured results, base and ECO revisions:
 
@@ -38,16 +38,16 @@ Targets against measured results, base and ECO revisions:
 | top outline | the strip, 214,700 um2 at most | 1,079.460 x 197.370 um, 213,053 um2 | the base top | *Closure layouts* |
 | channels between slices | 12 um at most | 11.772 um | the base top | `make check-floorplan-routed` |
 | SLVT share | 32% of cells at most | slice 4.48%, top 18.23%, whole block 5.84% of routed standard cells | not yet measured | `scripts/vt_mix.tcl` on the routed DEFs of commit a2aed87 |
-| static IR drop | 3% per rail, shared 0.8% slice and 2.2% top | slice: worst rail 0.76% (estimate: the SRAMs' power is the specification's figure); top not yet run | not yet run | *Clean-checkout sign-off* |
+| static IR drop | 3% per rail, shared 0.8% slice and 2.2% top | slice: worst rail 0.76%; top of commit afa0c30: VDD 2.07%, VSS 2.02%; 2.83% together (estimates: the SRAMs' power is the specification's figure) | not yet run | *Clean-checkout sign-off* |
 | global routing overflow | zero | zero at both levels | zero | *Closure layouts*; *Arbiter ECO on the frozen slice* |
 | router markers | none | none at either level | none | *Clean-checkout sign-off*; *Arbiter ECO on the frozen slice* |
 | slice size | about 28,000 cells; sign-off allows 84,000 synthesized | 80,954 synthesized, 100,128 placed and routed | 20 cells more | *Clean-checkout sign-off* |
-| top size | about 10,000 cells; sign-off allows 30,000 synthesized | 19,307 synthesized, 43,717 placed and routed | the base top | *Closing repair of the top* |
+| top size | about 10,000 cells; sign-off allows 30,000 synthesized | 19,299 synthesized, 43,718 placed and routed on the grid of commit afa0c30 | the base top | *Clean-checkout sign-off* |
 | scan shift, every chain | passes | 24 of 24 slice chains and 102 of 102 top chains on the routed netlists of commit a2aed87 | 24 of 24 on the routed ECO slice | `make check-scan-slice`, `make check-scan-top`; *Arbiter ECO on the frozen slice* |
 | no control output unknown after reset | passes | 36 of 36 on the routed netlists of commit a2aed87 | not yet run | `make check-xprop-placed` with the routed netlists |
 | flat timing across the hierarchy | met | 65 of 65 items: func setup +15.1 ps at SS, hold +25.5 ps at SS and +8.8 ps at FF, port-register skew +27.6 ps against 30 | not yet run | `make check-flat`, *Closing repair of the top* |
 | equivalence of the routed slice | proved | proved | proved (`make equiv-routed-eco-slice`) | sign-off's equiv check; *Arbiter ECO on the frozen slice* |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: not yet run whole | not yet run | *Clean-checkout sign-off* |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: SIGNOFF FAIL on IR drop, fixed in commit afa0c30 and running again | not yet run | *Clean-checkout sign-off* |
 
 ### ECO revision
 
@@ -59,10 +59,12 @@ The arbiter's aging rule (interface note, Revisions) is kept as patches in `eco/
 
 ### Open
 
-- The top's whole sign-off run on the frozen slice, the two ECO levels' runs, the own checks of both revisions on the clean-checkout build, and the hand-off views of both revisions all follow in the clean-checkout run. Release 1.0 waits for its end.
+- The top's whole run on the grid of commit afa0c30, the two ECO levels' runs, the own checks of both revisions on the clean-checkout build, and the hand-off views of both revisions follow in the resumed clean-checkout run. Release 1.0 waits for its end.
+- The two thin M8 strips over the north port band stand 40 nm apart, which the deck's M8.S.5 rule judges; they are the band's only M8 and stay, so the rule is pending at both tops. Moving the band's supply onto M8 straps of legal spacing needs the grid's M8 pitch and the band's M5 stubs designed together, which was not done.
 - The completion beat rate is 988 permille, the least of three traffic streams, against 995. Six builds were tried, and the drain queue of sixteen took one stream from 982 to 995; what limits the rest is a drain queue that still fills and a merge buffer that grows in some windows (*Completion beat rate*). Meeting 995 on every stream needs the release engine to keep each parent's request fields once instead of in every queue entry, which needs a review of its own.
 - At the top, hold is repaired on estimated wires before routing and the output ports come out padded 30 to 90 ps past need, which crowds the port bands. The closing repair makes room only where a path fails (*Closing repair of the top*).
-- The slice's sign-off run took 2 h 11 min, with a peak of 29.4 GB summed over its processes, so no other sign-off runs beside it.
+- The top's IR drop, 2.07% on VDD, leaves 0.13 points of its 2.2% share, and with the slice's 0.76% the sum is 2.83% against 3%.
+- The slice's sign-off run took 2 h 11 min with a peak of 29.4 GB summed over its processes, the top's 58 minutes and 25.4 GB, so no other sign-off runs beside them.
 - Known weaknesses of the frozen RTL are listed in `doc/plan.rst` (RTL freeze) and in the interface note.
 
 ## Building
