@@ -87,3 +87,5 @@ A top built with ``make final-top`` from commit afa0c30 in a scratch clone, on t
 
 The IR analysis gave 2.07% on VDD and 2.02% on VSS against the top's 2.2% share; with the slice's 0.76% the rails add up to 2.83% against 3%. Its drc check had not finished when this record was written. The clean-checkout clone was then moved to commit cd2c13d and ``make signoff`` resumed in it; the ECO slice's run, which had just begun, was stopped for that, and both ECO levels follow the top again.
 
+Resumed on commit cd2c13d, the run rebuilt the slice, since the flow scripts had changed (the chain-file procs), and got the same DEF. The GDS was streamed again, and it differs from the signed-off one in 2,024 bytes, all of them the dates in the library and structure headers; the level's hash of its inputs changed with them, so the slice's sign-off started again instead of being kept. The GDS writer's dates defeat the resume for any level whose layout is rebuilt.
+
