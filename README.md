@@ -12,7 +12,7 @@ The RTL is frozen at commit 39efbdd (see `doc/plan.rst`, RTL freeze): 12 windows
 
 Sign-off, one whole run a level:
 
-| check group | slice, clean-checkout run (*Clean-checkout sign-off*) | top, clean-checkout run on the layout of commit 364b362 | top of commit afa0c30, checks run alone |
+| check group | slice, clean-checkout run (*Clean-checkout sign-off*) | top, clean-checkout run, layout of commit e34d208 | top of commit afa0c30, checks run alone |
 |---|---|---|---|
 | bench, coverage, mutants | pass: 15 of 15 runs through the top, lines 100% and branches 99.5%, mutants 100% and control mutants 95% | pass: 16 of 16 | not run |
 | rtl, equiv, gatesim, structure, crossings | pass; gate-level simulation 24 of 24 | pass; gate-level simulation 24 of 24 | not run |
@@ -20,7 +20,7 @@ Sign-off, one whole run a level:
 | power, ir | pass: 90.3 mW in the workload, worst rail 0.76% against the slice's 0.8% share | power passes (391 mW for the whole block); ir fails, 592% of the top's 2.2% share on VDD, 192% on VSS | ir passes: VDD 2.07%, VSS 2.02% against 2.2% |
 | slack, corners, parasitics, electrical | pass: setup +7.6 ps, hold +8.7 ps | pass: setup +6.0 ps, hold +12.3 ps | slack and electrical pass, the same figures |
 | clocks, sdc, constrained, exceptions | pass; the timing audit ended 2 h 2 min into the run | pass | not run |
-| verdict | **SIGNOFF PASS**, 27 checks pass; lock (no locked copy beside the clone), frozen, antenna, rebuilt, levels and faults have nothing to judge, and record wrote the run's figures to `runs/signoff.csv` | SIGNOFF FAIL on ir, 26 checks pass, goals open on the beat rate | whole run in progress |
+| verdict | **SIGNOFF PASS**, 27 checks pass; lock (no locked copy beside the clone), frozen, antenna, rebuilt, levels and faults have nothing to judge, and record wrote the run's figures to `runs/signoff.csv` | SIGNOFF FAIL on ir, 26 checks pass, goals open on the beat rate | whole run to follow the slice in the resumed run |
 
 Targets against measured results, base and ECO revisions:
 
