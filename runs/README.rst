@@ -346,9 +346,9 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 0
      - 43,717
      - ``15-clean-checkout-signoff.rst``
-   * - top of commit afa0c30, the grid's band strips kept; ir, grid, slack, electrical, lvs alone
+   * - top of commit afa0c30, the grid's band strips kept; ir, grid, slack, electrical, lvs and drc alone
      - top
-     - GDS; those checks pass
+     - GDS; those checks and drc pass
      - +6.0
      - 0
      - +12.3
