@@ -89,3 +89,5 @@ The IR analysis gave 2.07% on VDD and 2.02% on VSS against the top's 2.2% share;
 
 Resumed on commit cd2c13d, the run rebuilt the slice, since the flow scripts had changed (the chain-file procs), and got the same DEF. The GDS was streamed again, and it differs from the signed-off one in 2,024 bytes, all of them the dates in the library and structure headers; the level's hash of its inputs changed with them, so the slice's sign-off started again instead of being kept. The GDS writer's dates defeat the resume for any level whose layout is rebuilt.
 
+While the slice ran again, the clone was moved to commit 80e807e, which drops those rows and changes a comment of the top's grid script; no input of the slice differs.
+

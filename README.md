@@ -8,7 +8,7 @@ The routed top (`make pictures-routed`): the top's own logic and the tracker SRA
 
 ## Status
 
-The RTL is frozen at commit 39efbdd (see `doc/plan.rst`, RTL freeze): 12 windows a slice, unmatched reads through the non-posted queue, the release generation checked by the tracker, and a drain queue of sixteen. `make signoff` runs every level of both revisions, one sign-off at a time, and resumes at the first level whose inputs changed since its last finished run. A clean-checkout run of it (`SIGNOFF_OPTIONS=--record`, clone of commit 364b362, moved to e34d208 while the slice ran) gave SIGNOFF PASS for the slice and SIGNOFF FAIL for the top, on IR drop alone: the grid had lost its M8 strips over the port bands (run record *Clean-checkout sign-off*). Commit afa0c30 keeps them; on a top built from it in a scratch clone, sign-off's ir, grid, slack, electrical, lvs and drc checks pass. The same clone has been moved to commit cd2c13d and resumed. The flow changes after e34d208 rebuilt the slice to the same DEF, but its GDS was streamed again with new dates in its header, so its hash changed and the slice is being signed off again; the top, the ECO levels, the own checks and the hand-off views follow. The run records are in `runs/`. CI (`.ci/run` on a clean clone with an empty home folder) passed in 25 minutes at commit 6013743, on a machine that was running that sign-off, a drc run and two helpers' builds at the same time. The SRAMs have typical views only, so every slack on a path through one, and the power and IR drop, are estimates.
+The RTL is frozen at commit 39efbdd (see `doc/plan.rst`, RTL freeze): 12 windows a slice, unmatched reads through the non-posted queue, the release generation checked by the tracker, and a drain queue of sixteen. `make signoff` runs every level of both revisions, one sign-off at a time, and resumes at the first level whose inputs changed since its last finished run. A clean-checkout run of it (`SIGNOFF_OPTIONS=--record`, clone of commit 364b362, moved to e34d208 while the slice ran) gave SIGNOFF PASS for the slice and SIGNOFF FAIL for the top, on IR drop alone: the grid had lost its M8 strips over the port bands (run record *Clean-checkout sign-off*). Commit afa0c30 keeps them; on a top built from it in a scratch clone, sign-off's ir, grid, slack, electrical, lvs and drc checks pass. The same clone has been moved to commit cd2c13d and resumed, and moved again to commit 80e807e, which changes no input of the slice, while the slice ran. The flow changes after e34d208 rebuilt the slice to the same DEF, but its GDS was streamed again with new dates in its header, so its hash changed and the slice is being signed off again; the top, the ECO levels, the own checks and the hand-off views follow. The run records are in `runs/`. CI (`.ci/run` on a clean clone with an empty home folder) passed in 25 minutes at commit 6013743, on a machine that was running that sign-off, a drc run and two helpers' builds at the same time. The SRAMs have typical views only, so every slack on a path through one, and the power and IR drop, are estimates.
 
 Sign-off, one whole run a level:
 
