@@ -51,7 +51,7 @@ Targets against measured results, base and ECO revisions:
 
 ### ECO revision
 
-The arbiter's aging rule (interface note, Revisions) is kept as patches in `eco/` on the base RTL and testbench. On the ECO RTL the bench passes every run and prints `FIGURE aging_grants 16`, and its aging cases fail on the base RTL. Its workload gives a beat rate of 987 permille, the least of three streams, against the base's 988. The ECO stage patched the frozen slice's routed database with 20 cells added, none moved, 15 swapped in place to a faster threshold flavour and no clock cell touched; it routed clean, is proved equal to the patched RTL, and keeps the arbiter's worst path at +91.5 ps against the base's +91.3 (*Arbiter ECO on the frozen slice*). The ECO top is the routed base top with the ECO slice in place (`make eco-top`), since the slice's abstract is unchanged. Neither ECO level has had a sign-off run yet; both are in the clean-checkout run after the base top.
+The arbiter's aging rule (interface note, Revisions) is kept as patches in `eco/` on the base RTL and testbench. On the ECO RTL the bench passes every run and prints `FIGURE aging_grants 16` (`make bench-eco` at commit bea8fa9), and its aging cases fail on the base RTL. Its workload gives a beat rate of 987 permille, the least of three streams, against the base's 988. The ECO stage patched the frozen slice's routed database with 20 cells added, none moved, 15 swapped in place to a faster threshold flavour and no clock cell touched; it routed clean, is proved equal to the patched RTL, and keeps the arbiter's worst path at +91.5 ps against the base's +91.3 (*Arbiter ECO on the frozen slice*). The ECO top is the routed base top with the ECO slice in place (`make eco-top`), since the slice's abstract is unchanged. Neither ECO level has had a sign-off run yet; both are in the clean-checkout run after the base top.
 
 ### Hand-off
 
