@@ -91,3 +91,5 @@ Resumed on commit cd2c13d, the run rebuilt the slice, since the flow scripts had
 
 While the slice ran again, the clone was moved to commit 80e807e, which drops those rows and changes a comment of the top's grid script; no input of the slice differs.
 
+The slice's second run ended in SIGNOFF PASS, 27 checks, after 2 h 3 min with a peak of 31.3 GB, and recorded the same figures as the first: setup +7.6 ps, hold +8.7 ps, worst rail 0.76%, 90.3 mW. Its inputs are kept, so a resume in this clone goes on with the top.
+

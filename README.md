@@ -8,7 +8,7 @@ The routed top (`make pictures-routed`): the top's own logic and the tracker SRA
 
 ## Status
 
-The RTL is frozen at commit 39efbdd (see `doc/plan.rst`, RTL freeze): 12 windows a slice, unmatched reads through the non-posted queue, the release generation checked by the tracker, and a drain queue of sixteen. `make signoff` runs every level of both revisions, one sign-off at a time, and resumes at the first level whose inputs changed since its last finished run. A clean-checkout run of it (`SIGNOFF_OPTIONS=--record`, clone of commit 364b362, moved to e34d208 while the slice ran) gave SIGNOFF PASS for the slice and SIGNOFF FAIL for the top, on IR drop alone: the grid had lost its M8 strips over the port bands (run record *Clean-checkout sign-off*). Commit afa0c30 keeps them; on a top built from it in a scratch clone, sign-off's ir, grid, slack, electrical, lvs and drc checks pass. The same clone has been moved to commit cd2c13d and resumed, and moved again to commit 80e807e, which changes no input of the slice, while the slice ran. The flow changes after e34d208 rebuilt the slice to the same DEF, but its GDS was streamed again with new dates in its header, so its hash changed and the slice is being signed off again; the top, the ECO levels, the own checks and the hand-off views follow. The run records are in `runs/`. CI (`.ci/run` on a clean clone with an empty home folder) passed in 25 minutes at commit 6013743, on a machine that was running that sign-off, a drc run and two helpers' builds at the same time. The SRAMs have typical views only, so every slack on a path through one, and the power and IR drop, are estimates.
+The RTL is frozen at commit 39efbdd (see `doc/plan.rst`, RTL freeze): 12 windows a slice, unmatched reads through the non-posted queue, the release generation checked by the tracker, and a drain queue of sixteen. `make signoff` runs every level of both revisions, one sign-off at a time, and resumes at the first level whose inputs changed since its last finished run. A clean-checkout run of it (`SIGNOFF_OPTIONS=--record`, clone of commit 364b362, moved to e34d208 while the slice ran) gave SIGNOFF PASS for the slice and SIGNOFF FAIL for the top, on IR drop alone: the grid had lost its M8 strips over the port bands (run record *Clean-checkout sign-off*). Commit afa0c30 keeps them; on a top built from it in a scratch clone, sign-off's ir, grid, slack, electrical, lvs and drc checks pass. The same clone has been moved to commit cd2c13d and resumed, and moved again to commit 80e807e, which changes no input of the slice, while the slice ran. The flow changes after e34d208 rebuilt the slice to the same DEF, but its GDS was streamed again with new dates in its header, so its hash changed and the slice was signed off again: SIGNOFF PASS, 27 checks, with the same figures. The top on the new grid, the ECO levels, the own checks and the hand-off views follow in that clone. The run records are in `runs/`. CI (`.ci/run` on a clean clone with an empty home folder) passed in 25 minutes at commit 6013743, on a machine that was running that sign-off, a drc run and two helpers' builds at the same time. The SRAMs have typical views only, so every slack on a path through one, and the power and IR drop, are estimates.
 
 Sign-off, one whole run a level:
 
@@ -65,7 +65,7 @@ The arbiter's aging rule (interface note, Revisions) is kept as patches in `eco/
 - At the top, hold is repaired on estimated wires before routing and the output ports come out padded 30 to 90 ps past need, which crowds the port bands. The closing repair makes room only where a path fails (*Closing repair of the top*).
 - The top's IR drop, 2.07% on VDD, leaves 0.13 points of its 2.2% share, and with the slice's 0.76% the sum is 2.83% against 3%.
 - A level's inputs are hashed as files, and the GDS writer puts the date in the file, so a layout rebuilt to the same DEF still runs its sign-off again. Writing the GDS without dates, or streaming it only when the DEF's content changes, would let a resumed run keep such a level; neither is done yet.
-- The slice's sign-off run took 2 h 11 min with a peak of 29.4 GB summed over its processes, the top's 58 minutes and 25.4 GB, so no other sign-off runs beside them.
+- The slice's sign-off runs took 2 h 11 min and 2 h 3 min, with peaks of 29.4 and 31.3 GB summed over their processes, and the top's 58 minutes and 25.4 GB, so no other sign-off runs beside them.
 - Known weaknesses of the frozen RTL are listed in `doc/plan.rst` (RTL freeze) and in the interface note.
 
 ## Building
