@@ -71,7 +71,7 @@ The top was rebuilt from the clone on the slice's views. The closing repair did 
          fail drop/VSS: 192.15 % (at most 2.2), 1.35e+03 mV at hold48083 (1065.88, 194.4)
    SIGNOFF FAIL top (not signed off): 26 passed; failed: ir; open: goals; ...
 
-Setup is +6.0 ps and hold +12.3 ps, as in the slack check alone; ``goals`` is open on the beat rate, as listed. The drc check passes because this grid had lost the thin M8 strips over the port bands (commit d460dac), and so has the IR check's failure: those strips are the only M8 over the bands, and without them the rails of the band rows reach the mesh only along their own M1 and M2 followpins, from the channels and the west end. The worst cells stand at the east end of the south band (VDD) and of the north band (VSS). ``grid`` passes because every shape is still connected. The top's first whole run, on the layout of commit 7d26b92, had the strips and passed IR.
+Setup is +6.0 ps and hold +12.3 ps, as in the slack check alone; ``goals`` is open on the beat rate, as listed. The drc check passes and the IR check fails for one cause: this grid had lost the thin M8 strips over the port bands (commit d460dac). Those strips are the only M8 over the bands, and without them the rails of the band rows reach the mesh only along their own M1 and M2 followpins, from the channels and the west end. The worst cells stand at the east end of the south band (VDD) and of the north band (VSS). ``grid`` passes because every shape is still connected. The top's first whole run, on the layout of commit 7d26b92, had the strips and passed IR.
 
 Commit afa0c30 keeps the strips again. The two strips over the north band stand 40 nm apart, and a trial top of an earlier grid had two M8.S.5 markers on 432 windows there, so commit cd2c13d put that rule back on the pending list. A top built from afa0c30 in a scratch clone is checked below.
 
@@ -85,11 +85,10 @@ A top built with ``make final-top`` from commit afa0c30 in a scratch clone, on t
    PASS  ir           2 of 2 items passed, 1672 s
    PASS  lvs          7 of 7 items passed, 1763 s
 
-The IR analysis gave 2.07% on VDD and 2.02% on VSS against the top's 2.2% share; with the slice's 0.76% the rails add up to 2.83% against 3%. Its drc check passed too, 3 of 3 items in 4,586 s, on the 432 windows that the deck draws of 2,160: the strips over the north band, 40 nm apart, gave no M8.S.5 marker there, where a trial top of session 3's grid, before the single-cut stacks, had two. The M8.S.5 rows that commit cd2c13d had put back went again. The clean-checkout clone was then moved to commit cd2c13d and ``make signoff`` resumed in it; the ECO slice's run, which had just begun, was stopped for that, and both ECO levels follow the top again.
+The IR analysis gave 2.07% on VDD and 2.02% on VSS against the top's 2.2% share; with the slice's 0.76% the rails add up to 2.83% against 3%. Its drc check passed too, 3 of 3 items in 4,586 s, on the 432 windows that the deck draws of 2,160: the strips over the north band, 40 nm apart, gave no M8.S.5 marker there, where a trial top of session 3's grid, before the single-cut stacks, had two. The M8.S.5 rows that commit cd2c13d had put back went again.
 
-Resumed on commit cd2c13d, the run rebuilt the slice, since the flow scripts had changed (the chain-file procs), and got the same DEF. The GDS was streamed again, and it differs from the signed-off one in 2,024 bytes, all of them the dates in the library and structure headers; the level's hash of its inputs changed with them, so the slice's sign-off started again instead of being kept. The GDS writer's dates defeat the resume for any level whose layout is rebuilt.
+Before that drc result, the clean-checkout clone was moved to commit cd2c13d and ``make signoff`` resumed in it; the ECO slice's run, which had just begun, was stopped for that, and both ECO levels follow the top again. Resumed on commit cd2c13d, the run rebuilt the slice, since the flow scripts had changed (the chain-file procs), and got the same DEF. The GDS was streamed again, and it differs from the signed-off one in 2,024 bytes, all of them the dates in the library and structure headers; the level's hash of its inputs changed with them, so the slice's sign-off started again instead of being kept. The GDS writer's dates defeat the resume for any level whose layout is rebuilt.
 
 While the slice ran again, the clone was moved to commit 80e807e, which drops those rows and changes a comment of the top's grid script; no input of the slice differs.
 
-The slice's second run ended in SIGNOFF PASS, 27 checks, after 2 h 3 min with a peak of 31.3 GB, and recorded the same figures as the first: setup +7.6 ps, hold +8.7 ps, worst rail 0.76%, 90.3 mW. Its inputs are kept, so a resume in this clone goes on with the top.
-
+The slice's second run ended in SIGNOFF PASS, 27 checks, after 2 h 3 min with a peak of 31.3 GB, and recorded the same figures as the first: setup +7.6 ps, hold +8.7 ps, worst rail 0.76%, 90.3 mW. Its inputs are kept, so a resume in this clone goes on with the top. The top's rebuild had begun when the session stopped the run; it starts again on the next resume.

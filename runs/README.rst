@@ -356,3 +356,13 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - -
      - 43,718
      - ``15-clean-checkout-signoff.rst``
+   * - clean-checkout sign-off resumed at commit cd2c13d, slice again (GDS dates changed)
+     - slice
+     - SIGNOFF PASS, 27 checks
+     - +7.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 100,128
+     - ``15-clean-checkout-signoff.rst``
