@@ -139,6 +139,8 @@ signoff-top-eco: eco-top synth-eco-top
 ROUTED_CHECKS = CHECK_SLICE_NETLIST=$(SLICE_FINAL)/mattoon_slice.v CHECK_SLICE_CHAINS=$(SLICE_LAYOUT)/9_cts.chains \
   CHECK_TOP_NETLIST=$(TOP_FINAL)/mattoon_p2p.v CHECK_TOP_CHAINS=$(TOP_FINAL_LAYOUT)/9_cts.chains \
   VT_DEFS="$(SLICE_FINAL)/mattoon_slice.def $(TOP_FINAL)/mattoon_p2p.def"
+# The arbiter's patch takes four of the slice's eight spare flops.
+export CHECK_SPARE_FLOPS
 ECO_CHECKS = CHECKS_BUILD=$(ECO_BUILD)/checks FLAT_BUILD=$(ECO_BUILD)/checks/flat \
   CHECK_SLICE_NETLIST=$(ECO_SLICE_FINAL)/mattoon_slice.v CHECK_SLICE_CHAINS=$(ECO_SLICE_LAYOUT)/9_cts.chains \
   CHECK_TOP_NETLIST=$(ECO_TOP_FINAL)/mattoon_p2p.v CHECK_TOP_CHAINS=$(TOP_FINAL_LAYOUT)/9_cts.chains \
@@ -146,7 +148,8 @@ ECO_CHECKS = CHECKS_BUILD=$(ECO_BUILD)/checks FLAT_BUILD=$(ECO_BUILD)/checks/fla
   IR_REPORTS="-slice build/signoff/slice_eco/report.json -top build/signoff/top_eco/report.json" \
   FLAT_SLICE_NETLIST=$(ECO_SLICE_FINAL)/mattoon_slice.v FLAT_SLICE_SPEF=$(ECO_SLICE_FINAL)/mattoon_slice.spef \
   FLAT_TOP_NETLIST=$(ECO_TOP_FINAL)/mattoon_p2p.v FLAT_TOP_SPEF=$(ECO_TOP_FINAL)/mattoon_p2p.spef \
-  ROUTED_SLICE_DEF=$(ECO_SLICE_FINAL)/mattoon_slice.def ROUTED_TOP_DEF=$(ECO_TOP_FINAL)/mattoon_p2p.def
+  ROUTED_SLICE_DEF=$(ECO_SLICE_FINAL)/mattoon_slice.def ROUTED_TOP_DEF=$(ECO_TOP_FINAL)/mattoon_p2p.def \
+  CHECK_SPARE_FLOPS=4
 
 own-checks-routed:
 	$(MAKE) own-checks check-floorplan-routed check-ir check-ir-cases check-flat check-flat-cases check-handoff-cases \

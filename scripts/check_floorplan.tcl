@@ -11,6 +11,12 @@ set targets [dict create \
   top   [dict create chains 6 signal_layer M7 supply_layers {M8 M9} slices 4 channel 12.0]]
 set chain_limit 1000
 set scan_enable_fanout_limit 32
+set spare_flops_least 8
+set spare_gates_least 90
+# The ECO revision checks what its patch left of the spares
+if {[info exists ::env(CHECK_SPARE_FLOPS)] && $::env(CHECK_SPARE_FLOPS) ne ""} {
+  set spare_flops_least $::env(CHECK_SPARE_FLOPS)
+}
 set target [dict get $targets $level]
 
 set failures 0
@@ -166,7 +172,7 @@ if {$level eq "slice"} {
   }
   if {$stage eq "placed"} {
     verdict [expr {$fence ne ""}] spare_area [expr {$fence ne "" ? "fenced spare area" : "no fenced spare area"}]
-    verdict [expr {$spare_flops >= 8 && $spare_gates >= 90 && $outside == 0}] spares \
+    verdict [expr {$spare_flops >= $spare_flops_least && $spare_gates >= $spare_gates_least && $outside == 0}] spares \
       "$spare_flops spare flops and $spare_gates spare gates, $outside outside the spare area"
     if {$fence ne ""} {
       set box [lindex [$fence getBoundaries] 0]
