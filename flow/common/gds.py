@@ -105,5 +105,10 @@ for cell in result.each_cell():
         errors += 1
 if errors:
     sys.exit(f"{errors} errors, nothing written")
-result.write(arguments.out)
+# Written without the library's dates, so that a layout streamed again from
+# the same DEF gives the same file, and a level whose inputs are hashed is not
+# signed off again for a new date alone.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(arguments.out, options)
 print(f"wrote {arguments.out}: {sum(1 for _ in result.each_cell())} cells")
