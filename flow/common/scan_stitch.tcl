@@ -100,7 +100,7 @@ proc from_other_clock {inst root} {
 # STITCH
 # Every scan flop of the library has only QN, so each stage inverts; the chain
 # file lists the order for the shift test.
-set handle [open [file join $results_dir 6_scan_stitch.chains] w]
+set stitched {}
 set index 0
 foreach chain $chains {
   lassign $chain root flops
@@ -136,14 +136,11 @@ foreach chain $chains {
   }
   [$buffer findITerm A] connect $previous
 
-  puts $handle "chain $index clock $root length [llength $flops]"
-  foreach inst $flops {
-    puts $handle "  [$inst getName]"
-  }
+  lappend stitched [list $index $root [lmap inst $flops {$inst getName}]]
   puts "chain $index: $root, [llength $flops] flops"
   incr index
 }
-close $handle
+write_chains [file join $results_dir 6_scan_stitch.chains] $stitched
 
 # tie cells that only held the scan outputs low
 foreach inst [$block getInsts] {
