@@ -13,13 +13,7 @@ set chain_limit 1000
 set scan_enable_fanout_limit 32
 set target [dict get $targets $level]
 
-set failures 0
-proc verdict {ok name detail} {
-  puts [format "%s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 foreach name {CHECK_STAGE CHECK_DEF} {
   if {![info exists ::env($name)]} {

@@ -1,33 +1,11 @@
 # Run in tclsh from the project's root, on the base and the ECO revision's
 # routed DEFs.
 
+source [file join [file dirname [info script]] check_common.tcl]
+set stop_summary "ECO DIFF FAIL: the run stopped, nothing was judged"
+
 # OPTIONS
-set options [dict create -limit 250 -case ""]
-if {[llength $argv] % 2 != 0} {
-  puts "FAIL run                      options come in pairs: $argv"
-  exit 1
-}
-foreach {name value} $argv {
-  if {$name ni {-base -eco -limit -case}} {
-    puts "FAIL run                      unknown option $name"
-    exit 1
-  }
-  dict set options $name $value
-}
-
-set failures 0
-proc verdict {ok name detail} {
-  puts [format "%s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
-
-proc stop {message} {
-  verdict 0 run $message
-  puts "ECO DIFF FAIL: the run stopped, nothing was judged"
-  exit 1
-}
+set options [read_options $argv [dict create -limit 250 -case ""] {-base -eco -limit -case}]
 
 foreach name {-base -eco} {
   if {![dict exists $options $name] || ![file isfile [dict get $options $name]]} {

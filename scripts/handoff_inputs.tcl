@@ -3,6 +3,7 @@
 # parasitics are handed off must have read the very DEF that is handed off,
 # or its extraction belongs to another layout.
 package require json
+source [file join [file dirname [info script]] check_common.tcl]
 
 set options [dict create -case ""]
 set files {}
@@ -11,29 +12,19 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
   if {$word in {-level -def -report -case}} {
     dict set options $word [lindex $argv [incr index]]
   } elseif {[string match -* $word]} {
-    puts "FAIL run                     unknown option $word"
-    exit 1
+    refuse "unknown option $word"
   } else {
     lappend files $word
   }
 }
 foreach name {-level -def -report} {
   if {![dict exists $options $name]} {
-    puts "FAIL run                     option $name is missing"
-    exit 1
+    refuse "option $name is missing"
   }
 }
 set level [dict get $options -level]
 set def [dict get $options -def]
 set report [dict get $options -report]
-
-set failures 0
-proc verdict {ok name detail} {
-  puts [format "%s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
 
 # DEF AS SIGN-OFF READ IT
 set listed ""

@@ -4,26 +4,8 @@
 # held to the specification's 3%.
 package require json
 
-set options [dict create -limit_pct 3.0 -case ""]
-if {[llength $argv] % 2 != 0} {
-  puts "FAIL run                     options come in pairs: $argv"
-  exit 1
-}
-foreach {name value} $argv {
-  if {$name ni {-slice -top -limit_pct -case}} {
-    puts "FAIL run                     unknown option $name"
-    exit 1
-  }
-  dict set options $name $value
-}
-
-set failures 0
-proc verdict {ok name detail} {
-  puts [format "%s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
+set options [read_options $argv [dict create -limit_pct 3.0 -case ""] {-slice -top -limit_pct -case} {-slice -top}]
 
 # Each rail's drop in percent from one report's ir check. A report without the
 # check, or a rail line that does not parse, fails.
@@ -57,12 +39,6 @@ proc level_drops {level path} {
   return $drops
 }
 
-foreach name {-slice -top} {
-  if {![dict exists $options $name]} {
-    puts "FAIL run                     option $name is missing"
-    exit 1
-  }
-}
 set slice [level_drops slice [dict get $options -slice]]
 set top [level_drops top [dict get $options -top]]
 if {[dict get $options -case] ne ""} {

@@ -1,40 +1,13 @@
 # Run in tclsh from the project's root. The simulator command comes from the
 # make include, and the script adds the source files to it.
 
+source [file join [file dirname [info script]] check_common.tcl]
+set stop_summary "SCAN SHIFT FAIL: the run stopped, no chain was judged"
+
 # OPTIONS
-set options [dict create -limit_s 900 -case "" -blocks {} -block_netlist "" -block_chains ""]
-if {[llength $argv] % 2 != 0} {
-  puts "FAIL run                     options come in pairs: $argv"
-  exit 1
-}
-foreach {name value} $argv {
-  if {$name ni {-limit_s -netlist -chains -work -simulator -models -bench -case -blocks -block_netlist -block_chains}} {
-    puts "FAIL run                     unknown option $name"
-    exit 1
-  }
-  dict set options $name $value
-}
-foreach name {-netlist -chains -work -simulator -models -bench} {
-  if {![dict exists $options $name]} {
-    puts "FAIL run                     option $name is missing"
-    exit 1
-  }
-}
-
-set failures 0
-proc verdict {ok name detail} {
-  puts [format "%s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
-
-# A fault in the inputs or the run stops the check with a failure.
-proc stop {message} {
-  verdict 0 run $message
-  puts "SCAN SHIFT FAIL: the run stopped, no chain was judged"
-  exit 1
-}
+set options [read_options $argv [dict create -limit_s 900 -case "" -blocks {} -block_netlist "" -block_chains ""] \
+  {-limit_s -netlist -chains -work -simulator -models -bench -case -blocks -block_netlist -block_chains} \
+  {-netlist -chains -work -simulator -models -bench}]
 
 # INPUT FILES
 set netlists [list [dict get $options -netlist]]
@@ -297,19 +270,7 @@ close $handle
 # SIMULATION
 set log_file [file join $work scan_shift.log]
 set sources [concat [dict get $options -models] $netlists [list $harness_file [dict get $options -bench]]]
-set start [clock seconds]
-set status [catch {exec timeout [dict get $options -limit_s] {*}[dict get $options -simulator] {*}$sources > $log_file 2>@1} message]
-set seconds [expr {[clock seconds] - $start}]
-set handle [open $log_file]
-set log [read $handle]
-close $handle
-if {$status != 0} {
-  puts [join [lrange [split [string trim $log] \n] end-9 end] \n]
-  if {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
-    stop "the simulator timed out after $seconds s (log in $log_file)"
-  }
-  stop "the simulator stopped after $seconds s: [lindex [split $message \n] 0] (log in $log_file)"
-}
+lassign [simulate [dict get $options -simulator] $sources $log_file [dict get $options -limit_s]] log seconds
 if {![regexp -line {^SCAN SHIFT DONE edges (\d+)$} $log -> edges]} {
   stop "the simulation log $log_file has no end line"
 }

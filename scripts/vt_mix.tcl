@@ -2,43 +2,18 @@
 # A hardened block placed in a DEF is counted from its own DEF when that is
 # given too, which gives the figure of the whole block.
 
+source [file join [file dirname [info script]] check_common.tcl]
+set stop_summary "VT MIX FAIL: the run stopped"
+
 # OPTIONS
-set options [dict create -case ""]
-if {[llength $argv] % 2 != 0} {
-  puts "FAIL run                     options come in pairs: $argv"
-  exit 1
-}
-foreach {name value} $argv {
-  if {$name ni {-defs -descriptions -case}} {
-    puts "FAIL run                     unknown option $name"
-    exit 1
-  }
-  dict set options $name $value
-}
+set options [read_options $argv [dict create -case ""] {-defs -descriptions -case}]
 foreach name {-defs -descriptions} {
   if {![dict exists $options $name] || [llength [dict get $options $name]] == 0} {
-    puts "FAIL run                     option $name is missing"
-    exit 1
+    refuse "option $name is missing"
   }
 }
 
 set slvt_limit 32.0   ;# percent of cells, the specification's leakage budget
-
-set failures 0
-set items 0
-proc verdict {ok name detail} {
-  puts [format "%s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  incr ::items
-  if {!$ok} {
-    incr ::failures
-  }
-}
-
-proc stop {message} {
-  verdict 0 run $message
-  puts "VT MIX FAIL: the run stopped"
-  exit 1
-}
 
 # MACROS
 # The design descriptions name the macros and hardened blocks of each level.

@@ -1,39 +1,12 @@
 # Run in tclsh from the project's root. The simulator command comes from the
 # make include, and the script adds the source files to it.
 
+source [file join [file dirname [info script]] check_common.tcl]
+set stop_summary "XCHECK FAIL: the run stopped, no output was judged"
+
 # OPTIONS
-set options [dict create -limit_s 900 -case "" -netlists ""]
-if {[llength $argv] % 2 != 0} {
-  puts "FAIL run                     options come in pairs: $argv"
-  exit 1
-}
-foreach {name value} $argv {
-  if {$name ni {-limit_s -top_rtl -sources -netlists -bench -work -simulator -case}} {
-    puts "FAIL run                     unknown option $name"
-    exit 1
-  }
-  dict set options $name $value
-}
-foreach name {-top_rtl -sources -bench -work -simulator} {
-  if {![dict exists $options $name]} {
-    puts "FAIL run                     option $name is missing"
-    exit 1
-  }
-}
-
-set failures 0
-proc verdict {ok name detail} {
-  puts [format "%s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
-
-proc stop {message} {
-  verdict 0 run $message
-  puts "XCHECK FAIL: the run stopped, no output was judged"
-  exit 1
-}
+set options [read_options $argv [dict create -limit_s 900 -case "" -netlists ""] \
+  {-limit_s -top_rtl -sources -netlists -bench -work -simulator -case} {-top_rtl -sources -bench -work -simulator}]
 
 # INPUT FILES
 # The design is its RTL, or its placed netlists beside the cell models.
@@ -92,19 +65,7 @@ if {[llength $controls] == 0} {
 
 # SIMULATION
 set log_file [file join $work xcheck.log]
-set start [clock seconds]
-set status [catch {exec timeout [dict get $options -limit_s] {*}[dict get $options -simulator] {*}$sources > $log_file 2>@1} message]
-set seconds [expr {[clock seconds] - $start}]
-set handle [open $log_file]
-set log [read $handle]
-close $handle
-if {$status != 0} {
-  puts [join [lrange [split [string trim $log] \n] end-9 end] \n]
-  if {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
-    stop "the simulator timed out after $seconds s (log in $log_file)"
-  }
-  stop "the simulator stopped after $seconds s: [lindex [split $message \n] 0] (log in $log_file)"
-}
+lassign [simulate [dict get $options -simulator] $sources $log_file [dict get $options -limit_s]] log seconds
 if {![regexp -line {^XCHECK DONE cycles (\d+) judged_from (\d+)$} $log -> cycles judged_from]} {
   stop "the simulation log $log_file has no end line"
 }
