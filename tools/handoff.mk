@@ -9,7 +9,7 @@ HANDOFF_THREADS := 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := flow/handoff/timing.tcl flow/common/abstract.tcl flow/common/platform.tcl \
-  flow/common/util.tcl flow/common/settings.tcl scripts/handoff_inputs.tcl tools/handoff.mk
+  flow/common/util.tcl flow/common/settings.tcl scripts/handoff_inputs.tcl scripts/check_common.tcl tools/handoff.mk
 
 handoff_design.slice := mattoon_slice
 handoff_design.top := mattoon_p2p
