@@ -19,13 +19,7 @@ if {[info exists ::env(CHECK_SPARE_FLOPS)] && $::env(CHECK_SPARE_FLOPS) ne ""} {
 }
 set target [dict get $targets $level]
 
-set failures 0
-proc verdict {ok name detail} {
-  puts [format "%s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 foreach name {CHECK_STAGE CHECK_DEF} {
   if {![info exists ::env($name)]} {
