@@ -12,7 +12,11 @@ set output $::env(BUMP_OUTPUT)
 # merge-buffer column, where the power density is twice the mean.
 set bump_pitch 35.0
 set pad_size 16.0
-set points_per_strap {-6.0 0.0 6.0}        ;# um from the bump's centre, along the strap
+
+# The pad's via array joins every M9 strap under it along the pad's whole
+# width, so each strap is fed at points 2 um apart across it rather than at
+# its middle and edges alone.
+set points_per_strap {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0}   ;# um from the bump's centre
 set merge_macro fakeram7_64x256
 set merge_macro_width 33.25
 
