@@ -152,16 +152,18 @@ ECO_CHECKS = CHECKS_BUILD=$(ECO_BUILD)/checks FLAT_BUILD=$(ECO_BUILD)/checks/fla
   CHECK_SPARE_FLOPS=4
 
 own-checks-routed:
-	$(MAKE) own-checks check-floorplan-routed check-ir check-ir-cases check-flat check-flat-cases check-handoff-cases \
+	$(MAKE) -k own-checks check-floorplan-routed check-ir check-ir-cases check-flat check-flat-cases check-handoff-cases \
 	  $(ROUTED_CHECKS)
 
 # The ECO revision takes the same checks on its own netlists, DEFs and
 # reports, and the cell count, the routed equivalence and the comparison's
 # bad inputs of its own.
 own-checks-eco:
-	$(MAKE) check-scan-slice check-scan-top check-xprop-placed check-vt check-floorplan-routed check-ir check-flat \
-	  $(ECO_CHECKS)
-	$(MAKE) check-eco-diff check-eco-diff-cases equiv-routed-eco-slice
+	@status=0; \
+	$(MAKE) -k check-scan-slice check-scan-top check-xprop-placed check-vt check-floorplan-routed check-ir check-flat \
+	  $(ECO_CHECKS) || status=1; \
+	$(MAKE) -k check-eco-diff check-eco-diff-cases equiv-routed-eco-slice || status=1; \
+	exit $$status
 
 signoff:
 	@status=0; \
