@@ -92,3 +92,44 @@ Before that drc result, the clean-checkout clone was moved to commit cd2c13d and
 While the slice ran again, the clone was moved to commit 80e807e, which drops those rows and changes a comment of the top's grid script; no input of the slice differs.
 
 The slice's second run ended in SIGNOFF PASS, 27 checks, after 2 h 3 min with a peak of 31.3 GB, and recorded the same figures as the first: setup +7.6 ps, hold +8.7 ps, worst rail 0.76%, 90.3 mW. Its inputs are kept, so a resume in this clone goes on with the top. The top's rebuild had begun when the session stopped the run; it starts again on the next resume.
+
+Run to the end
+--------------
+
+The build folder of that clone was lost with the machine, so ``make signoff`` was started again with ``SIGNOFF_OPTIONS=--record`` in a new clone of commit dd2a782, which brings the GDS written without dates and the chain file of the scan stitch; the slice's DEF is again b65e255d. The clone was moved to commit 9a56af0, the top's new grid (*Top IR drop*), while the ECO slice ran, so the base top ran on the old grid and the ECO top on the new one. The machine ran nothing else heavy but the grid trials of four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - time, peak
+     - figures
+   * - slice
+     - SIGNOFF PASS, 27 checks
+     - 54 min, 33.1 GB
+     - setup +7.6 ps, hold +8.7 ps, 90.3 mW
+   * - top, old grid
+     - SIGNOFF FAIL on ir; goals open
+     - 29 min, 23.9 GB
+     - setup +5.8 ps, hold +12.3 ps; ir 5.79% and 4.89%
+   * - ECO slice
+     - SIGNOFF PASS, 28 checks
+     - 46 min, 33.8 GB
+     - setup +5.7 ps, hold +8.7 ps; frozen 7 of 7, 24 cells added, 4 removed, 15 resized, none moved
+   * - ECO top, new grid
+     - SIGNOFF FAIL on ir, drc, frozen, goals
+     - 28 min, 27.5 GB
+     - setup +15.4 ps, hold +8.8 ps; ir 2.34% and 2.32%; 4 M8.S.5 markers
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 18 s
+         error run: frozen.start is the final layout itself
+   SIGNOFF FAIL top_eco (not signed off): 25 passed; failed: frozen, ir, drc, goals
+
+The ECO top's DEF is the base top's, byte for byte (sha256 8a99c1a7), because the ECO leaves the top's own layout as it is, and the command's frozen check stops on that instead of judging it; its goal on the top's changed cells then has no figure. Both are a fault of the command and stand as a ``tool:`` row.
+
+The own checks then ran. Scan shift passed through all 24 slice chains and 102 top chains in both revisions, the four-state check passed 36 of 36 items, and the Vt mix and floorplan checks passed. The IR sum failed, 6.53% on VDD with the old grid's top report and 3.08% on each rail with the new grid's, and that failure stopped each sub-make, so flat timing, the bad inputs of the IR and flat checks, the hand-off cases, the ECO cell count and the routed ECO proof did not run; commit 92a70ec lets each part run. The hand-off wrote the base slice's views and then stopped at the base top, whose DEF had been rebuilt on the new grid after its run, as its own check of the report's inputs requires.
+
+The GDS of both levels is now written without dates, and the slice's GDS came out the same in the clone and in a scratch worktree (sha256 27575245).

@@ -366,3 +366,83 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 0
      - 100,128
      - ``15-clean-checkout-signoff.rst``
+   * - clean-checkout run to the end, slice, clone of commit dd2a782
+     - slice
+     - SIGNOFF PASS, 27 checks
+     - +7.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 100,128
+     - ``15-clean-checkout-signoff.rst``
+   * - the same run, top on the grid of commit dd2a782
+     - top
+     - SIGNOFF FAIL on ir; goals open
+     - +5.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 43,718
+     - ``15-clean-checkout-signoff.rst``
+   * - the same run, ECO slice
+     - slice
+     - SIGNOFF PASS, 28 checks
+     - +5.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 100,148
+     - ``15-clean-checkout-signoff.rst``
+   * - the same run, ECO top on the grid of commit 9a56af0
+     - top
+     - SIGNOFF FAIL on ir, drc, frozen (command fault), goals
+     - +15.4
+     - 0
+     - +8.8
+     - 0
+     - 4 (M8.S.5)
+     - 45,814
+     - ``16-top-ir-drop.rst``
+   * - grid attempt 1, M8 at 5.616 um; ir alone
+     - top
+     - GDS; ir 2.91%, 2.98%
+     - +18.9 (layout)
+     - 0
+     - +0.3 (layout, FF)
+     - 0
+     - -
+     - -
+     - ``16-top-ir-drop.rst``
+   * - grid attempt 2, M9 at 5.616 um too; ir alone
+     - top
+     - GDS; ir 2.38%, 2.35%
+     - +20.3 (layout)
+     - 0
+     - +0.9 (layout, FF)
+     - 0
+     - -
+     - 45,814
+     - ``16-top-ir-drop.rst``
+   * - grid attempt 3, bumps fed across the pad; ir alone
+     - top
+     - ir 2.34%, 2.32%
+     - as attempt 2
+     - 0
+     - as attempt 2
+     - 0
+     - -
+     - 45,814
+     - ``16-top-ir-drop.rst``
+   * - north-band VDD strips removed at the grid stage; checks alone
+     - top
+     - GDS; slack and electrical fail, stopped
+     - -5.5 (req3_hdr[68], func)
+     - -10.8 ps
+     - met
+     - 0
+     - -
+     - -
+     - ``16-top-ir-drop.rst``
