@@ -74,7 +74,20 @@ Taken out at the grid stage, they changed the router's blockages, and the top's 
    FAIL  slack        41 of 42 items passed, 180 s
          fail setup/func/SS: -0.005531 ns (at least 0), req3_hdr[68] to u_slice3/req_hdr[68]; 3 of 13118 endpoints miss, by 0.01077 ns in all
 
-That run was stopped. The strips now go in the final stage instead, after routing (``flow/top/final.tcl``), so that the placement and the routes stay those of commit 9a56af0, which met timing at sign-off; M8 carries no signal wire at the top.
+That run was stopped. In a second try the strips went in the final stage, after routing, so that the placement and the routes stayed those of commit 9a56af0; M8 carries no signal wire at the top. Sign-off's checks alone on that top (DEF 34da760d):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 125 s
+   PASS  slack        42 of 42 items passed, 126 s
+   PASS  grid         7 of 7 items passed, 167 s
+   PASS  lvs          7 of 7 items passed, 857 s
+   FAIL  ir           0 of 2 items passed, 1002 s
+         fail drop/VDD: 239.68 % (at most 2.2), 1.68e+03 mV at hold51560 (1067.23, 194.67)
+         fail drop/VSS: 2.3197 % (at most 2.2), 16.2 mV at u_slice2 (696.036, 98.678)
+   PASS  drc          3 of 3 items passed, 1487 s
+
+Timing held (setup +14.0 ps, hold +8.8 ps) and the M8.S.5 markers went, but the north band's top row lost its VDD: its rails lie above the whole VDD strap (191.848 to 193.648) and reached the mesh only through the strip. ``grid`` passes because those rails are still joined to the rest along M1 and M2. Neither try is on the main line. The strips must stay and be kept 80 nm apart instead, for example by trimming the VDD strip to 80 nm where its cuts allow, or the band's top row must be fed another way; that was not done.
 
 Open
 ----

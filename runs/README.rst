@@ -446,3 +446,13 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - -
      - -
      - ``16-top-ir-drop.rst``
+   * - north-band VDD strips removed after routing; checks alone
+     - top
+     - GDS; drc, lvs, grid, slack, electrical pass; ir fails, 239.7% on VDD at the band's top row
+     - +14.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 45,814
+     - ``16-top-ir-drop.rst``

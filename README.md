@@ -4,7 +4,7 @@ Mattoon-P2P is the peer-to-peer address steering and completion merge unit of a 
 
 ![Routed top](doc/images/top_routed.png)
 
-The routed top (`make pictures-routed`): the top's own logic and the tracker SRAMs at the west end, then the four slices with the relay channels between them. The routed slice is in `doc/images/slice_routed.png`, the placed ones in `doc/images/slice_place.png` and `doc/images/top_place.png`.
+The routed top on the grid of commit 9a56af0 (`make pictures-routed` in the clean-checkout clone): the top's own logic and the tracker SRAMs at the west end, then the four slices with the relay channels between them. The routed slice is in `doc/images/slice_routed.png`, the placed ones in `doc/images/slice_place.png` and `doc/images/top_place.png`.
 
 ## Status
 
@@ -19,7 +19,7 @@ The RTL is frozen at commit 39efbdd (see `doc/plan.rst`, RTL freeze): 12 windows
 | own checks | fail | the IR sum of both levels, 3.08% a rail against 3% on the new grid; every other own check that ran passed |
 | hand-off | stopped | the base slice's views were written; the base top's DEF had changed under its sign-off report when the clone moved |
 
-The grid of commit 9a56af0 takes the top's IR drop from 5.79% to 2.34%, still above its share after three grids (*Top IR drop*), and lays two M8 strips 48 nm apart over the north band. Since VDD has a whole strap over that band, its strips there can go; taking them out at the grid stage moved the routes and broke timing, so they are to go after routing instead (*Top IR drop*). The release 1.0 is not named yet: it waits for a run in which every level has a verdict on one commit.
+The grid of commit 9a56af0 takes the top's IR drop from 5.79% to 2.34%, still above its share after three grids (*Top IR drop*), and lays two M8 strips 48 nm apart over the north band. Taking the VDD strips out there cleared those markers but cut the band's top row off its VDD (*Top IR drop*), so the strips stay and must be kept 80 nm apart instead. The release 1.0 is not named yet: it waits for a run in which every level has a verdict on one commit.
 
 Targets against measured results, base and ECO revisions:
 
@@ -59,7 +59,7 @@ The arbiter's aging rule (interface note, Revisions) is kept as patches in `eco/
 ### Open
 
 - The top's IR drop is 2.34% on VDD and 2.32% on VSS against its 2.2% share, after three grids, and 3.08% a rail with the slice's drop against the specification's 3% (*Top IR drop*). Most of it lies along each slice's M5 straps between the midpoint at which sign-off draws the slice's current and the nearest via stack. The rows stand in `signoff/pending`.
-- The new grid's two M8 strips over the north band stand 48 nm apart and give 4 M8.S.5 markers. Removing the VDD strips there after routing is the fix in hand (*Top IR drop*).
+- The new grid's two M8 strips over the north band stand 48 nm apart and give 4 M8.S.5 markers. Removing the VDD strips cleared them and cut the band's top row off its VDD, so the strips must be kept 80 nm apart instead, for example by trimming the VDD strip where its cuts allow (*Top IR drop*). The old grid had no such marker in the windows drawn.
 - The base top has not had a whole run on the new grid, and the hand-off views of both revisions are not yet written from one run. Release 1.0 waits for a clean-checkout run on one commit.
 - The completion beat rate is 988 permille in the base and 987 in the ECO revision, the least of three traffic streams, against 995. Six builds were tried, and the drain queue of sixteen took one stream from 982 to 995; what limits the rest is a drain queue that still fills and a merge buffer that grows in some windows (*Completion beat rate*). Meeting 995 on every stream needs the release engine to keep each parent's request fields once instead of in every queue entry, which needs a review of its own.
 - At the top, hold is repaired on estimated wires before routing and the output ports come out padded 30 to 90 ps past need, which crowds the port bands. The closing repair makes room only where a path fails (*Closing repair of the top*).
