@@ -16,7 +16,7 @@ The RTL is frozen at commit 39efbdd (see `doc/plan.rst`, RTL freeze): 12 windows
 | top, grid of commit dd2a782 | SIGNOFF FAIL | ir: 5.79% on VDD, 4.89% on VSS against the top's 2.2% share; goals open on the beat rate |
 | ECO slice | **SIGNOFF PASS**, 28 checks, frozen 7 of 7, 46 minutes, peak 33.8 GB | nothing |
 | ECO top, grid of commit 9a56af0 | SIGNOFF FAIL | ir: 2.34% and 2.32%; drc: 4 M8.S.5 markers over the north band; frozen: the command stops because the ECO top's DEF is the base top's (pending, `tool:`); goals on the beat rate |
-| own checks | fail | the IR sum of both levels, 3.08% a rail against 3% on the new grid; every other own check that ran passed |
+| own checks | fail | the IR sum of both levels, 3.08% a rail against 3% on the new grid; flat timing on the new grid, setup -5.2 ps at SS into u_slice2 from fab_cpl2_hdr and port-register skew 30.7 ps against 30 (a later run of the own checks in the same clone); scan shift, the four-state check, the Vt mix and the floorplan check pass |
 | hand-off | stopped | the base slice's views were written; the base top's DEF had changed under its sign-off report when the clone moved |
 
 The grid of commit 9a56af0 takes the top's IR drop from 5.79% to 2.34%, still above its share after three grids (*Top IR drop*), and lays two M8 strips 48 nm apart over the north band. Taking the VDD strips out there cleared those markers but cut the band's top row off its VDD (*Top IR drop*), so the strips stay and must be kept 80 nm apart instead. The release 1.0 is not named yet: it waits for a run in which every level has a verdict on one commit.
@@ -44,7 +44,7 @@ Targets against measured results, base and ECO revisions:
 | top size | about 10,000 cells; sign-off allows 30,000 synthesized | 19,299 synthesized, 45,814 placed and routed on the grid of commit 9a56af0 | the base top | *Clean-checkout sign-off* |
 | scan shift, every chain | passes | 24 of 24 slice chains and 102 of 102 top chains on the routed netlists | the same on the routed ECO netlists | `make check-scan-slice`, `make check-scan-top` in the clean-checkout run |
 | no control output unknown after reset | passes | passes on the routed netlists in the clean-checkout run | passes on the routed ECO netlists in the same run | `make check-xprop-placed` |
-| flat timing across the hierarchy | met | 65 of 65 items: func setup +15.1 ps at SS, hold +25.5 ps at SS and +8.8 ps at FF, port-register skew +27.6 ps against 30 | not yet run | `make check-flat`, *Closing repair of the top* |
+| flat timing across the hierarchy | met | on the new grid's top: func setup -5.2 ps at SS (21 endpoints from fab_cpl2_hdr into u_slice2), hold +25.5 ps at SS and +8.8 ps at FF, port-register skew 30.7 ps against 30, missed; the old grid's top gave +15.1 ps and 27.6 ps | the ECO run of this check had not finished | `make check-flat` in the clean-checkout clone, commit 92a70ec; *Closing repair of the top* |
 | equivalence of the routed slice | proved | proved | proved (`make equiv-routed-eco-slice`) | sign-off's equiv check; *Arbiter ECO on the frozen slice* |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: SIGNOFF FAIL on ir | slice: SIGNOFF PASS; top: SIGNOFF FAIL on ir, drc, frozen (a fault of the command, pending) and goals | *Clean-checkout sign-off* |
 
@@ -58,6 +58,7 @@ The arbiter's aging rule (interface note, Revisions) is kept as patches in `eco/
 
 ### Open
 
+- Flat timing across the hierarchy misses on the new grid's top: setup -5.2 ps at SS on 21 paths from `fab_cpl2_hdr` into u_slice2's receive queue, and port-register skew 30.7 ps against 30. The grid change moved the top's routes; the paths have not been analysed yet.
 - The top's IR drop is 2.34% on VDD and 2.32% on VSS against its 2.2% share, after three grids, and 3.08% a rail with the slice's drop against the specification's 3% (*Top IR drop*). Most of it lies along each slice's M5 straps between the midpoint at which sign-off draws the slice's current and the nearest via stack. The rows stand in `signoff/pending`.
 - The new grid's two M8 strips over the north band stand 48 nm apart and give 4 M8.S.5 markers. Removing the VDD strips cleared them and cut the band's top row off its VDD, so the strips must be kept 80 nm apart instead, for example by trimming the VDD strip where its cuts allow (*Top IR drop*). The old grid had no such marker in the windows drawn.
 - The base top has not had a whole run on the new grid, and the hand-off views of both revisions are not yet written from one run. Release 1.0 waits for a clean-checkout run on one commit.
