@@ -89,6 +89,22 @@ That run was stopped. In a second try the strips went in the final stage, after 
 
 Timing held (setup +14.0 ps, hold +8.8 ps) and the M8.S.5 markers went, but the north band's top row lost its VDD: its rails lie above the whole VDD strap (191.848 to 193.648) and reached the mesh only through the strip. ``grid`` passes because those rails are still joined to the rest along M1 and M2. Neither try is on the main line. The strips must stay and be kept 80 nm apart instead, for example by trimming the VDD strip to 80 nm where its cuts allow, or the band's top row must be fed another way; that was not done.
 
+North band strips moved
+-----------------------
+
+Two more tries settled the M8.S.5 markers. In the first, the VDD strip and the whole stack beneath it (V5 to V8 with the M6 and M7 pads, 1,129 shapes) were moved 40 nm down at the grid stage. The routes and the repair came out different again, and the layout's setup fell from +20.3 to +1.3 ps at SS, so that try was dropped before sign-off. In the second (``flow/top/final.tcl``), only the VDD strip and its V8 cuts (184 shapes) move down 36 nm after routing. M8 and M9 carry no signal at the top, so the placement and every route stay as they were, and the V7 cuts beneath stay inside the strip, 4 nm from its new top edge. The gap to the VSS strip is now 84 nm. Sign-off's checks alone on that top (DEF bd96bded, layout setup +20.3 ps and hold +0.9 ps at FF, the same as before the move):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 146 s
+   PASS  slack        42 of 42 items passed, 146 s
+   PASS  grid         7 of 7 items passed, 188 s
+   PASS  lvs          7 of 7 items passed, 896 s
+   PASS  drc          3 of 3 items passed, 1601 s
+   figures: period_ns=1 setup_slack_ns=0.015438 hold_slack_ns=0.008789
+
+The deck ran on the same 432 windows as the run that found the markers. The ir check of that run had no slice report in its folder, so it drew no slice current and its figures are not the top's drop; it shows only that the band's rows reach both rails, where the removed strips had read 239.7%.
+
 Open
 ----
 

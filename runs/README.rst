@@ -456,3 +456,23 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 0
      - 45,814
      - ``16-top-ir-drop.rst``
+   * - north-band VDD strip and stack moved 40 nm at the grid stage
+     - top
+     - GDS; dropped on layout timing
+     - +1.3 (layout)
+     - 0
+     - +1.1 (layout, FF)
+     - 0
+     - -
+     - 42,749
+     - ``16-top-ir-drop.rst``
+   * - north-band VDD strip and V8 cuts moved 36 nm after routing; checks alone
+     - top
+     - GDS; drc, lvs, grid, slack, electrical pass
+     - +15.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 45,814
+     - ``16-top-ir-drop.rst``

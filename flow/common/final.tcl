@@ -10,6 +10,12 @@ set design $::env(DESIGN_NAME)
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 
+# LEVEL'S OWN EDITS
+set level_final [file join $flow_dir $level final.tcl]
+if {[file exists $level_final]} {
+  source $level_final
+}
+
 # DATABASE, DEF AND NETLIST
 # Written ahead of extraction, which drops the router's patches. The netlist
 # leaves out taps and fillers, which have no logic.
