@@ -162,7 +162,7 @@ own-checks-eco:
 	@status=0; \
 	$(MAKE) -k check-scan-slice check-scan-top check-xprop-placed check-vt check-floorplan-routed check-ir check-flat \
 	  $(ECO_CHECKS) || status=1; \
-	$(MAKE) -k check-eco-diff check-eco-diff-cases equiv-routed-eco-slice || status=1; \
+	$(MAKE) -k check-eco-diff check-eco-diff-cases check-eco-top-cases equiv-routed-eco-slice || status=1; \
 	exit $$status
 
 signoff:

@@ -65,13 +65,25 @@ check-eco-diff-cases: $(ECO_SLICE_FINAL)/mattoon_slice.def
 # again on the ECO views, and the rule stops.
 ECO_TOP_FINAL := $(ECO_BUILD)/top/final
 
+SAME_ABSTRACT = cmp $(SLICE_FINAL)/mattoon_slice.lef
+
 $(ECO_TOP_FINAL)/mattoon_p2p.def: $(TOP_FINAL)/mattoon_p2p.def $(ECO_SLICE_VIEWS)
-	cmp $(SLICE_FINAL)/mattoon_slice.lef $(ECO_SLICE_FINAL)/mattoon_slice.lef
+	$(SAME_ABSTRACT) $(ECO_SLICE_FINAL)/mattoon_slice.lef
 	mkdir -p $(@D)/logs
 	cp $(addprefix $(TOP_FINAL)/mattoon_p2p.,def v spef odb) $(@D)/
 $(ECO_TOP_FINAL)/mattoon_p2p.v $(ECO_TOP_FINAL)/mattoon_p2p.spef $(ECO_TOP_FINAL)/mattoon_p2p.odb: $(ECO_TOP_FINAL)/mattoon_p2p.def ;
 $(ECO_TOP_FINAL)/mattoon_p2p.gds: $(ECO_TOP_FINAL)/mattoon_p2p.def $(ECO_SLICE_FINAL)/mattoon_slice.gds flow/common/gds.py
 	$(call stream_gds,mattoon_p2p,$(@D)/logs/gds.log,--lef $(ECO_SLICE_FINAL)/mattoon_slice.lef --gds $(ECO_SLICE_FINAL)/mattoon_slice.gds)
 
-.PHONY: eco-top
+.PHONY: eco-top check-eco-top-cases
 eco-top: $(ECO_TOP_FINAL)/mattoon_p2p.gds
+
+# The comparison must stop the rule on an ECO slice LEF in which one pin
+# shape has moved by one grid step.
+check-eco-top-cases: $(ECO_SLICE_FINAL)/mattoon_slice.lef
+	@mkdir -p $(ECO_BUILD)/checks/cases
+	awk '/^ *PIN / && !done { pin = 1 } pin && /RECT/ && !done { split($$0, field, " "); sub(field[2], sprintf("%.3f", field[2] + 0.001)); done = 1 } { print }' \
+	  $(ECO_SLICE_FINAL)/mattoon_slice.lef > $(ECO_BUILD)/checks/cases/slice_pin_moved.lef
+	@if $(SAME_ABSTRACT) $(ECO_BUILD)/checks/cases/slice_pin_moved.lef; then \
+	  echo "ECO TOP CASE FAIL: a moved slice pin passed the comparison"; exit 1; \
+	else echo "ECO TOP CASE PASS: a moved slice pin stops the rule"; fi
