@@ -476,3 +476,23 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 0
      - 45,814
      - ``16-top-ir-drop.rst``
+   * - flat timing on the top of commit 9df6244
+     - block, flat
+     - func SS setup and port skew fail
+     - -2.7 (flat)
+     - -18.5 ps
+     - +8.8 (flat, FF)
+     - -
+     - -
+     - -
+     - ``17-flat-timing.rst``
+   * - tree builder's skew bound 50 ps at the top
+     - top
+     - GDS; the same DEF as with 90 ps
+     - +20.3 (layout)
+     - 0
+     - +0.9 (layout, FF)
+     - 0
+     - -
+     - 45,814
+     - ``17-flat-timing.rst``
