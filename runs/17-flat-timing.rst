@@ -27,7 +27,45 @@ Attempt
 
 The tree builder's skew bound at the top was cut from 90 to 50 ps (``make final-top`` with the tree's options changed, in the working tree). The builder reported a skew of 39.6 ps among its sinks either way, and the top came out byte for byte the same, so the bound is not what sets the offset. The slice's timing view gives 254.8 ps to its earliest and 302.6 ps to its latest register behind the clock pin at SS, while flat timing shows a mean of about 268 ps there. How the builder weighs those two figures against the top's registers was not read out.
 
-Open
-----
+Fix
+---
 
-Both items stay on the pending list. A fix must move the top's own registers about 20 ps later against the slices, for example by a delay cell ahead of the top's register branches after the tree, or by giving the tree builder the slice's mean insertion delay instead of its earliest; then the inputs into the slices can be repaired from the later mean and the hold buffers on them shrink. Neither was tried, because the top is signed off on the present layout in the clean-checkout run of commit e4f709a.
+Each slice's clock pin hung on a leaf buffer of its own (a BUFx4 or BUFx6f, 24 to 29 ps at SS). The tree stage now moves the pin to that buffer's input net and removes the buffer (``flow/top/cts.tcl``), ahead of the repair with the tree, so every slice register is clocked one buffer earlier and the top's registers and relays line up with the slices'. The top was rebuilt from the floorplan on the same slice. Its flow ended at +11.4 ps setup at SS and +1.3 ps hold at FF with 44,308 cells, 1,506 fewer than before, most of them hold buffers on the slices' inputs. Sign-off's slack and electrical checks alone on it passed at +6.5 ps setup and +11.3 ps hold. ``make check-flat`` in func mode:
+
+.. code-block:: text
+
+   PASS setup        func SS: WNS +5.7 ps, TNS 0.0 ps, 0 endpoints fail, at u_slice2/u_req_in.spare_hdr[139]$_DFFE_PP_/D from req2_valid
+   PASS insertion    func SS: top        4787 registers, min 467.6, mean 478.0, max 508.7 ps
+   PASS insertion    func SS: u_slice0  21813 registers, min 460.8, mean 477.4, max 492.4 ps
+   PASS insertion    func SS: u_slice1  21813 registers, min 471.1, mean 487.7, max 502.7 ps
+   PASS port_skew    func SS: +21.2 ps at u_slice1/u_cpl_path.u_cpl_in.g_entry[1].stored_data[132]$_DFF_P_/CLK from the mean 481.1 ps of 92039 registers, limit 30 ps; 0 of 18064 port registers over
+   PASS relay_offset func SS: relays +2.8 ps from the 716 slice registers they exchange data with
+   PASS setup        func FF: WNS +216.7 ps, TNS 0.0 ps, 0 endpoints fail
+   PASS hold         func FF: WNS +8.8 ps, TNS 0.0 ps, 0 endpoints fail, at u_slice1/u_cpl_path.s2_data[122]$_DFF_P_/SI
+   PASS port_skew    func FF: +12.4 ps at u_slice1/u_hdr_out.fab_req_hdr[27]$_DFFE_PP_/CLK from the mean 296.2 ps of 92039 registers, limit 30 ps
+
+The shift mode was not run on this top by hand; the clean-checkout run's own checks run it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - flat setup, func SS
+     - -2.7 ps, 10 endpoints
+     - +5.7 ps
+   * - port-register skew, func SS
+     - 30.7 ps, 6 registers over
+     - 21.2 ps
+   * - relays against the slices' registers
+     - -16.5 ps
+     - +2.8 ps
+   * - top cells
+     - 45,814
+     - 44,308
+   * - sign-off setup and hold at the top, by the views
+     - +15.4 and +8.8 ps
+     - +6.5 and +11.3 ps
+
+The top's own setup margin by the views fell from +15.4 to +6.5 ps, since paths from the top's registers into the slices now see a capture clock one buffer earlier. The whole sign-off of this top is the clean-checkout run.

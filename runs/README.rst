@@ -496,3 +496,13 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - -
      - 45,814
      - ``17-flat-timing.rst``
+   * - slice clock pins moved above their leaf buffers
+     - top
+     - GDS; slack and electrical pass; flat func passes
+     - +6.5 (sign-off), +5.7 (flat)
+     - 0
+     - +11.3 (sign-off), +8.8 (flat, FF)
+     - 0
+     - -
+     - 44,308
+     - ``17-flat-timing.rst``

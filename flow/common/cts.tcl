@@ -266,6 +266,12 @@ while {[llength $loose] > 0} {
 }
 puts "repeaters left without a load and removed: $removed"
 
+# LEVEL'S OWN TREE EDITS
+set level_cts [file join $flow_dir $level cts.tcl]
+if {[file exists $level_cts]} {
+  source $level_cts
+}
+
 # REPAIR WITH THE TREE
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints find once the tree is there.
