@@ -30,7 +30,7 @@ The tree builder's skew bound at the top was cut from 90 to 50 ps (``make final-
 Fix
 ---
 
-Each slice's clock pin hung on a leaf buffer of its own (a BUFx4 or BUFx6f, 24 to 29 ps at SS). The tree stage now moves the pin to that buffer's input net and removes the buffer (``flow/top/cts.tcl``), ahead of the repair with the tree, so every slice register is clocked one buffer earlier and the top's registers and relays line up with the slices'. The top was rebuilt from the floorplan on the same slice. Its flow ended at +11.4 ps setup at SS and +1.3 ps hold at FF with 44,308 cells, 1,506 fewer than before, most of them hold buffers on the slices' inputs. Sign-off's slack and electrical checks alone on it passed at +6.5 ps setup and +11.3 ps hold. ``make check-flat`` in func mode:
+Each slice's clock pin hung on a leaf buffer of its own (a BUFx4 or BUFx6f, 24 to 29 ps at SS). The tree stage now moves the pin to that buffer's input net and removes the buffer (``flow/top/cts.tcl``), ahead of the repair with the tree, so every slice register is clocked one buffer earlier and the top's registers and relays line up with the slices'. The top was rebuilt from the floorplan on the same slice. Its flow ended at +11.4 ps setup at SS and +1.3 ps hold at FF with 44,308 cells, 1,506 fewer than before. Which cells went was not counted by kind; fewer hold buffers on the slices' inputs is what the cause above predicts. Sign-off's slack and electrical checks alone on it passed at +6.5 ps setup and +11.3 ps hold. ``make check-flat`` in func mode:
 
 .. code-block:: text
 
