@@ -414,7 +414,7 @@ Sign-off's analysis of the frozen slice gave 0.74% on VDD and 0.76% on VSS again
 Clocks
 ------
 
-The slice tree starts at the ``clk_core`` pin in the middle of the slice's north edge. SRAM clock pins are on the register tree. The top tree drives the four slice pins, 98 to 415 um along the north edge from the block's ``clk_core`` pin in the frozen top, at one latency and balances its own registers against the slice registers, using the latency from the slice's timing view.
+The slice tree starts at the ``clk_core`` pin in the middle of the slice's north edge. SRAM clock pins are on the register tree. The top tree drives the four slice pins, 98 to 415 um along the north edge from the block's ``clk_core`` pin in the frozen top, at one latency and balances its own registers against the slice registers, using the latency from the slice's timing view. The builder still left the top's registers about 21 ps before the slices' registers in flat timing, so after the tree each slice pin is moved from the leaf buffer that drives it alone to that buffer's input (run record Flat timing on the new grid).
 
 .. list-table::
    :header-rows: 1
