@@ -78,7 +78,7 @@ Clocks and resets
 
 The constraints assume 30 ps of setup and 10 ps of hold uncertainty on both clocks, and on-chip variation of 5% on cells and wires (10% on the SRAMs' cells). The assertion of each reset must reach every reset synchronizer within one core period, which the constraints hold as a 1,000 ps maximum delay from the pin, those in the slices included. The release has no timing check from the pin, because each synchronizer releases on two edges of its own clock.
 
-The block's clock tree starts at its ``clk_core`` pin. In the sign-off run on the current top (run record Closure layouts, Top at sign-off, timing alone) the mean ``clk_core`` arrival at the top's registers was 527 ps at SS, 394 ps at TT and 319 ps at FF, and the mean ``clk_ref`` arrival 30 ps, 21 ps and 17 ps. The worst register clock slew was 27.7 ps at TT. The chip's clock tree should balance the block's pin against these arrivals, since every port budget below counts from them.
+The block's clock tree starts at its ``clk_core`` pin. In the top's sign-off run of the release 1.0 (run record Release 1.0) the mean ``clk_core`` arrival at the top's registers was 493 ps at SS, 374 ps at TT and 307 ps at FF, and the mean ``clk_ref`` arrival 30 ps, 22 ps and 17 ps. The worst register clock slew was 29.3 ps. The chip's clock tree should balance the block's pin against these arrivals, since every port budget below counts from them.
 
 Port budgets
 ------------
@@ -133,7 +133,7 @@ The port presents a read only while ``req{p}_np_ready`` is high. The byte count 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are straps on M9, 1.6 um wide, one of each rail every 10.8 um across the whole strip (101 of each in the LEF). Inside, an M8/M9 mesh reaches the slices' supply pins, which are M5 straps, 0.12 um wide, one of each rail every 5.4 um (45 of each in the slice's LEF).
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are straps on M9, 1.8 um wide, one of each rail every 5.616 um across the whole strip (191 on VDD and 192 on VSS in the routed top). Inside, an M8/M9 mesh reaches the slices' supply pins, which are M5 straps, 0.12 um wide, one of each rail every 5.4 um (45 of each in the slice's LEF).
 
 The specification allows a static drop of 3% per rail. The drops of the two levels add, so the limit is shared between them:
 
