@@ -145,12 +145,12 @@ The specification allows a static drop of 3% per rail. The drops of the two leve
      - measured
    * - slice
      - 0.8%
-     - VDD 0.743%, VSS 0.761% (run record Closing sign-off of the slice)
+     - VDD 0.743%, VSS 0.761%
    * - top
      - 2.2%
-     - not yet measured on the current top
+     - VDD 2.343%, VSS 2.320%, over the share (run record Top IR drop)
 
-The shares are the sign-off limits of each level. The slice's drop is an estimate, because the SRAMs' power is the specification's figure rather than a characterized one. The slice drew 87.7 mW in the workload at TT in the same run. No IR-drop run has been made on either level of the ECO revision.
+The figures come from the release run (run record Release 1.0). Together the two levels drop 3.09% on VDD and 3.08% on VSS, over the specification's 3%, so the block's supply is not signed off. The ECO revision gives the same figures within 0.005%. The shares are the sign-off limits of each level. The drops are estimates, because the SRAMs' power is the specification's figure rather than a characterized one. The slice drew 90.3 mW in the workload at TT in the same run.
 
 The top's IR-drop analysis feeds at 105 VDD and 105 VSS bumps of 16 um in a checkerboard at a 35 um pitch, with one bump column over each merge-buffer column, so that every point of the strip is within 35 um of a bump of each rail. The feed points are the M9 straps under each bump (``signoff/top_bumps.toml``, written by ``make bumps``). A chip whose bump map differs must run that analysis again with its own bumps, since the drops of the block and its slices share the 3%.
 
@@ -246,10 +246,10 @@ Notes on the views:
 - The Liberty views are written in the constraints' layout mode (functional, with ``scan_en`` free), from constraints without driving cells, as the slice's always were. The router warns that the top's model leaves out path exceptions given with ``-to`` or ``-through``, so the model can be tighter than the constraints. Of the layout mode's exceptions, the only one on a path to or from a top port is the false setup path to ``scan_out[101:6]``.
 - The kit has one set of extraction rules, and sign-off's extractions at the three corners are the same file (compared byte for byte in the base run).
 
-Timing of the base hand-off
----------------------------
+Timing of the hand-off
+----------------------
 
-``make handoff-base`` has been run on the slice of commit 39efbdd and the top of commit a2aed87 over it, the layouts of run record Closure layouts. Worst slack in ps from its summaries, beside sign-off's on the same layouts (run records Closing sign-off of the slice, and Closure layouts, Top at sign-off, timing alone):
+``make handoff`` ran at the end of the release run of commit b0289da (run record Release 1.0) and wrote the views of both revisions. Worst slack in ps of the base revision from its summaries, beside sign-off's in the same run:
 
 .. list-table::
    :header-rows: 1
@@ -262,40 +262,39 @@ Timing of the base hand-off
    * - func SS
      - +5.8 / +7.6
      - +26.6 / +26.6
-     - -10.1 / -9.1
-     - +32.6 / +32.6
+     - +5.4 / +6.5
+     - +31.9 / +31.9
    * - func TT
      - +150.5 / +148.7
      - +15.9 / +15.9
-     - +127.2 / +147.5
-     - +19.8 / +19.8
+     - +133.0 / +146.0
+     - +19.5 / +19.5
    * - func FF
      - +199.9 / +207.4
      - +8.9 / +8.7
-     - +189.1 / +217.1
-     - +12.3 / +12.3
+     - +192.8 / +215.3
+     - +11.3 / +11.3
    * - shift SS
      - +692.3 / +692.3
      - +26.6 / +26.6
-     - +683.7 / +683.6
-     - +32.6 / +32.6
+     - +424.8 / +424.8
+     - +31.9 / +31.9
    * - shift TT
      - +791.6 / +791.6
      - +15.9 / +15.9
-     - +767.1 / +767.0
-     - +19.8 / +19.8
+     - +597.3 / +597.2
+     - +19.5 / +19.5
    * - shift FF
      - +844.6 / +844.5
      - +8.9 / +8.7
-     - +812.3 / +812.3
-     - +12.3 / +12.3
+     - +692.5 / +692.4
+     - +11.3 / +11.3
 
-This top is not signed off. It misses setup at SS on three endpoints, the worst ``req3_hdr[68]`` into slice 3, the same path on which sign-off failed. The closing repair on the routed top has since been added to the flow, and a top rebuilt with it needs its own sign-off run before its hand-off can be built.
+No summary counts an electrical violation. The ECO revision's summaries give the same figures at the top, and at the slice func setup +5.4 ps at SS and +149.0 ps at TT against sign-off's +5.7 and +149.5, with the rest as in the base.
 
-Where the two columns differ, the worst path starts or ends at a port in both sessions. The port budgets count from a reference register that the constraints pick as they are read, and our session and sign-off pick different registers, so the budgets move by up to 28 ps (top, func FF). Every hold slack and every setup slack in shift mode agree within 0.2 ps. The summaries count no electrical violation, while sign-off failed slew on five pins of one net of the same top (417.6 ps against 320 ps). Case analysis holds that net constant in both modes, and our session puts its slew at 124 ps. The hand-off's reports therefore stand beside sign-off's checks and never in their place.
+Where the two columns differ, the worst path starts or ends at a port in both sessions. The port budgets count from a reference register that the constraints pick as they are read, and our session and sign-off pick different registers, so the budgets move by up to 22.5 ps (top, func FF). Every hold slack and every setup slack in shift mode agree within 0.2 ps. The hand-off's reports therefore stand beside sign-off's checks and never in their place.
 
 Not yet done or checked:
 
-- The ECO hand-off has not been built. ``make handoff-eco`` stops at its input check, which lists the ECO's routed results and sign-off runs as missing. Its rules were run once on the base's results and sign-off runs, renamed as an ECO revision in a scratch folder, and wrote the same files as the base.
 - The top's LEF and Liberty views were read back by OpenROAD, and their signal pins counted (7,178, as in the pin order). They have not been used to place or time the block in a chip.
 - No gate-level simulation has been run from the hand-off files themselves.

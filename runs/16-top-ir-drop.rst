@@ -92,7 +92,7 @@ Timing held (setup +14.0 ps, hold +8.8 ps) and the M8.S.5 markers went, but the 
 North band strips moved
 -----------------------
 
-Two more tries settled the M8.S.5 markers. In the first, the VDD strip and the whole stack beneath it (V5 to V8 with the M6 and M7 pads, 1,129 shapes) were moved 40 nm down at the grid stage. The routes and the repair came out different again, and the layout's setup fell from +20.3 to +1.3 ps at SS, so that try was dropped before sign-off. In the second (``flow/top/final.tcl``), only the VDD strip and its V8 cuts (184 shapes) move down 36 nm after routing. M8 and M9 carry no signal at the top, so the placement and every route stay as they were, and the V7 cuts beneath stay inside the strip, 4 nm from its new top edge. The gap to the VSS strip is now 84 nm. Sign-off's checks alone on that top (DEF bd96bded, layout setup +20.3 ps and hold +0.9 ps at FF, the same as before the move):
+Two more tries settled the M8.S.5 markers. In the first, the VDD strip and the whole stack beneath it (V5 to V8 with the M6 and M7 pads, 1,129 shapes) were moved 40 nm down at the grid stage. The routes and the repair came out different again, and the layout's setup fell from +20.3 to +1.3 ps at SS, so that try was dropped before sign-off. In the second (``flow/top/final.tcl``), only the VDD strip and its V8 cuts (184 shapes) move down 36 nm after routing. M8 and M9 carry no signal at the top, so the placement and every route stay as they were, and the V7 cuts beneath stay inside the strip, 4 nm from its new top edge. The gap to the VSS strip is now 84 nm. Sign-off's checks alone on that top (DEF md5 bd96bded, layout setup +20.3 ps and hold +0.9 ps at FF, the same as before the move):
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 Flat timing on the new grid
 ===========================
 
-``make check-flat`` on the top of commit 9df6244 (DEF bd96bded, the routes of the grid of commit 9a56af0 with the north band's VDD strip moved) and the slice built with it (DEF 6567985c) failed on two items at func SS and passed at func FF:
+``make check-flat`` on the top of commit 9df6244 (DEF md5 bd96bded, the routes of the grid of commit 9a56af0 with the north band's VDD strip moved) and the slice built with it (DEF sha256 b65e255d) failed on two items at func SS and passed at func FF:
 
 .. code-block:: text
 

@@ -506,3 +506,43 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - -
      - 44,308
      - ``17-flat-timing.rst``
+   * - release 1.0, slice
+     - slice
+     - SIGNOFF PASS
+     - +7.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 100,128
+     - ``18-release-1.0.rst``
+   * - release 1.0, top
+     - top
+     - SIGNOFF OPEN (ir, goals)
+     - +6.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 44,308
+     - ``18-release-1.0.rst``
+   * - release 1.0, ECO slice
+     - slice
+     - SIGNOFF PASS
+     - +5.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 100,148
+     - ``18-release-1.0.rst``
+   * - release 1.0, ECO top
+     - top
+     - SIGNOFF OPEN (frozen, ir, goals)
+     - +6.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 44,308
+     - ``18-release-1.0.rst``
