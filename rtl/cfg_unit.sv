@@ -78,6 +78,8 @@ module cfg_unit
   logic                event_turn;
   logic                event_go;
   logic                out_load;
+  logic                out_valid_q;
+  logic                out_take;
   logic [31:0]         timeout_count;
   logic [63:0]         top_read_data;
 
@@ -342,19 +344,24 @@ module cfg_unit
   assign answer_waiting = (parse_state == ANSWER);
   assign answer_last = answer_second | ~answer_two_words;
   assign answer_word = {answer_code, 4'd0, answer_slice, 46'd0, answer_addr};
-  assign out_load = ~cfg_out_valid | cfg_out_ready;
+
+  // The output flop clears one edge after the synchronizer, so cfg_out_valid is gated by the
+  // synchronizer output to keep a word from leaving while rst_core_n is asserted.
+  assign cfg_out_valid = out_valid_q & port_rst_n;
+  assign out_take = cfg_out_valid & cfg_out_ready;
+  assign out_load = ~out_valid_q | out_take;
   assign event_go = out_load & (event_count != 2'd0) & ~answer_second & (~answer_waiting | event_turn);
   assign answer_go = out_load & answer_waiting & ~event_go;
   assign event_pop = event_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_out_valid <= 1'b0;
+      out_valid_q <= 1'b0;
       answer_second <= 1'b0;
       event_turn <= 1'b0;
     end else begin
       if (out_load) begin
-        cfg_out_valid <= answer_go | event_go;
+        out_valid_q <= answer_go | event_go;
       end
       if (answer_go) begin
         answer_second <= ~answer_last;

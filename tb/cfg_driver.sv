@@ -74,6 +74,8 @@ module mattoon_cfg_driver (
       // answers out
       if (stalled && (!cfg_out_valid || cfg_out_data != held_word))
         fail("cfg_out word changed or dropped while cfg_out_ready was low");
+      if (cfg_out_valid && cfg_out_ready && !rst_core_n)
+        fail($sformatf("cfg_out word %h transferred while rst_core_n was asserted", cfg_out_data));
       if (cfg_out_valid && cfg_out_ready && rst_core_n)
         take_word(cfg_out_data);
       stalled = cfg_out_valid && !cfg_out_ready && rst_core_n;

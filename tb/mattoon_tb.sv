@@ -167,6 +167,8 @@ module mattoon_tb;
                        p, when, req_ready[p], req_np_ready[p], cpl_valid[p], fab_link_ready[p]));
     if (cfg_in_ready)
       fail($sformatf("cfg_in_ready high %s", when));
+    if (cfg_out_valid)
+      fail($sformatf("cfg_out_valid high %s", when));
   endfunction
 
   always @(posedge clk_core) begin
@@ -1571,6 +1573,37 @@ module mattoon_tb;
     for (int p = 0; p < PORTS; p++)
       batch_check(p);
     drain();
+    check_stats();
+
+    reset_with_answer_waiting();
+  endtask
+
+  // A register read's first answer word waits on cfg_out under cfg_out_ready low, and the reset
+  // is asserted with cfg_out_ready high from then on. No word may leave while rst_core_n is low.
+  task automatic reset_with_answer_waiting();
+    cfg_packet waiting;
+    int waited;
+    u_cfg.ready_permille = 0;
+    waiting = u_cfg.packet(cfg_header(CFG_OP_READ, 3, int'(SLICE_STAT_LATE)), CFG_ACK_READ, 1'b1, 1'b1);
+    waiting.has_data = 1'b1;
+    u_cfg.post(waiting);
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      if (++waited > 200)
+        fail("test setup: the read's answer never waited on cfg_out");
+    end while (!cfg_out_valid);
+    wait_cycles(3);
+    $display("core reset with answer word %h waiting on cfg_out", cfg_out_data);
+    fork
+      core_reset(6);
+      begin
+        @(posedge clk_core);
+        #(period_ns * 0.3);
+        u_cfg.ready_permille = 1000;
+      end
+    join
+    u_cfg.expect_reg(3, int'(SLICE_STAT_LATE), 64'd0);
     check_stats();
   endtask
 
