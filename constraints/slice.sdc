@@ -2,7 +2,8 @@ source /opt/signoff/sdc.tcl
 
 # MODE
 # func and shift are the sign-off modes. flow is func with scan_en left free, so that placement
-# and repair also see the shift paths.
+# and repair also see the shift paths. view is flow without the layout-only margin and false
+# paths, so that the timing views written from it carry a setup and hold arc on every input.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::mode]} {
@@ -10,8 +11,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift flow}} {
-  error "slice.sdc: mode is $mode, not func, shift or flow"
+if {$mode ni {func shift flow view}} {
+  error "slice.sdc: mode is $mode, not func, shift, flow or view"
 }
 
 # CLK_CORE
@@ -43,7 +44,7 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 } else {
-  # scan_mode stays static in the flow, which leaves its reset path out of repair.
+  # scan_mode stays static in the flow and the views, which leaves its reset path out of repair.
   set_case_analysis 0 [get_ports scan_mode]
 }
 
@@ -100,9 +101,11 @@ set_input_delay {*}$core -max $scan_budget $scan_in
 set_input_delay {*}$core -min $input_hold $scan_in
 set_output_delay {*}$core -max $scan_budget $scan_out
 set_output_delay {*}$core -min 0 $scan_out
-if {$mode eq "flow"} {
+if {$mode in {flow view}} {
   set_input_delay {*}$core -max 500 [get_ports scan_en]
   set_input_delay {*}$core -min $input_hold [get_ports scan_en]
+}
+if {$mode eq "flow"} {
   # Layout only: scan_en and scan_in change at the shift clock. Sign-off times them at 10 ns in
   # shift mode and holds them still in func mode, so the flow keeps their hold checks and drops
   # the 1 GHz setup. scan_out keeps it, since a chain's last register drives it in func mode too.

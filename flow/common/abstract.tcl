@@ -18,6 +18,10 @@ if {$routed} {
 }
 
 # TIMING VIEW CONSTRAINTS
+# The model leaves out the setup arc of an input under a false path from it, so
+# the views take the constraints' view mode, which has none of the layout's.
+set mode view
+
 # The model would count the driving cell of the clock port into every arc, so
 # the view is written from a copy of the constraints without driving cells.
 set handle [open $::env(SDC_FILE) r]
