@@ -48,7 +48,7 @@ Tests are runs of the top-level testbench (``+test=NAME``), model runs are those
      - Credit ports cannot refuse a transfer during reset. A fabric holding 8 credits sends 8 beats into a slice in reset, and the two sides' credit counts disagree afterwards.
      - serious
      - A registered ``fab_link_ready`` is low from reset assertion until the credit counters hold their initial values. The fabric sends no beat and no credit while it is low and restarts its counts when it rises.
-     - test ``core_reset``, passes. It resets three times in mid-traffic, the third time while more drains are owed on every port than the release engine's queue holds. The fabric model restarts its counts when ``fab_link_ready`` rises and fails a run in which a slice sends a header without a credit of its class or grants more completion credits than its queue holds.
+     - test ``core_reset``, passes. It resets three times in mid-traffic, the third time while more drains are owed on every port than the release engine's queue holds, and a fourth time with a read's answer waiting on ``cfg_out`` and ``cfg_out_ready`` high from the assertion on. On the RTL before commit d9f41d1 that fourth reset fails, because ``cfg_out_valid`` stayed high for an edge in reset. The fabric model restarts its counts when ``fab_link_ready`` rises and fails a run in which a slice sends a header without a credit of its class or grants more completion credits than its queue holds.
    * - 8
      - A window took several 64-bit writes, each applied alone. Moving window 3 base first makes it cover window 5's range until its limit lands, and a posted write for window 5 goes to window 3's port.
      - serious

@@ -3,7 +3,7 @@ Mattoon-P2P interface
 
 Mattoon-P2P sits between four x16 ingress ports and the switch fabric. Each port has one slice. A slice steers request headers to fabric ports through 12 programmable windows, splits them where a window or an interleave granule ends, and merges the completions of split reads back into address order before they return to the port. The top level holds the configuration unit, tag-release collection and the completion timeout tracker.
 
-This note gives what is seen at the ports and registers of the base revision. It is the reference for the testbench and for integration. The ECO revision differs only in the completion arbiter (Revisions). Header layouts are the packed structures of ``mattoon_pkg`` (most significant field first).
+This note gives what is seen at the ports and registers of the base revision. It is the reference for the testbench and for integration. The ECO revision differs only in the completion arbiter (Revisions). Header layouts are given under Header layouts.
 
 Conventions
 -----------
@@ -109,12 +109,131 @@ Shared ports:
      - in, out
      - chains 0 to 5 belong to the top, chains 6+24s to 29+24s to slice s
 
+Header layouts
+--------------
+
+Request and steered headers share their first fields. The steered header adds five at its low end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - ``req_hdr_t``
+     - ``fab_req_hdr_t``
+   * - ``prefix``
+     - 191:128
+     - 207:144
+   * - ``addr`` (byte address bits 63:2)
+     - 127:66
+     - 143:82
+   * - ``length`` (dwords)
+     - 65:55
+     - 81:71
+   * - ``last_be``
+     - 54:51
+     - 70:67
+   * - ``first_be``
+     - 50:47
+     - 66:63
+   * - ``requester``
+     - 46:31
+     - 62:47
+   * - ``tag``
+     - 30:21
+     - 46:37
+   * - ``tc``
+     - 20:18
+     - 36:34
+   * - ``attr``
+     - 17:15
+     - 33:31
+   * - ``poisoned``
+     - 14
+     - 30
+   * - ``write``
+     - 13
+     - 29
+   * - ``steering_tag``
+     - 12:5
+     - 28:21
+   * - ``ph``
+     - 4:3
+     - 20:19
+   * - ``th``
+     - 2
+     - 18
+   * - ``at``
+     - 1:0
+     - 17:16
+   * - ``port``
+     -
+     - 15:13
+   * - ``window``
+     -
+     - 12:8
+   * - ``piece``
+     -
+     - 7:3
+   * - ``last_piece``
+     -
+     - 2
+   * - ``slice``
+     -
+     - 1:0
+
+Completion headers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - ``fab_cpl_hdr_t``
+     - ``cpl_hdr_t``
+   * - ``reserved``
+     - 127:51
+     - 127:56
+   * - ``requester``
+     -
+     - 55:40
+   * - ``tag``
+     - 50:41
+     - 39:30
+   * - ``status``
+     - 40:38
+     - 29:27
+   * - ``offset`` (dwords)
+     - 37:28
+     -
+   * - ``count`` (dwords, 1 to 16)
+     - 27:23
+     -
+   * - ``completer``
+     - 22:7
+     -
+   * - ``byte_count``
+     -
+     - 26:14
+   * - ``lower_addr``
+     -
+     - 13:7
+   * - ``tc``
+     - 6:4
+     - 6:4
+   * - ``attr``
+     - 3:1
+     - 3:1
+   * - ``poisoned``
+     - 0
+     - 0
+
+Status codes are SC 0, UR 1 and CA 4.
+
 Request headers
 ---------------
 
 A read is a non-posted memory read (``write`` = 0). A write is a posted memory write (``write`` = 1), and only its header passes through this block. ``length`` is 1 to 1024 dwords. ``prefix``, ``requester``, ``tc``, ``attr``, ``poisoned``, ``steering_tag``, ``ph``, ``th`` and ``at`` are copied to every piece.
 
-The port presents a read only while ``req{p}_np_ready`` is high. A write may be presented whenever ``req{p}_valid`` is allowed. ``req{p}_ready`` can be high while ``req{p}_np_ready`` is low. The slice checks neither this rule nor the length, so a read presented while ``req{p}_np_ready`` is low, or a length outside 1 to 1024, has an undefined outcome.
+The port presents a read only while ``req{p}_np_ready`` is high. ``req{p}_np_ready`` falls only at an edge that accepts a read, or from the assertion of ``rst_core_n``, so a read presented while it is high waits for ``req{p}_ready``. While ``rst_core_n`` is asserted the port may keep its header or withdraw it. A write may be presented whenever ``req{p}_valid`` is allowed. ``req{p}_ready`` can be high while ``req{p}_np_ready`` is low. The slice checks neither this rule nor the length, so a read presented while ``req{p}_np_ready`` is low, or a length outside 1 to 1024, has an undefined outcome.
 
 Windows and steering
 --------------------
@@ -176,7 +295,7 @@ Split reads:
 
 - A beat at the parent's next expected offset is released at once, and the offset moves past it and past any buffered beats that it joins.
 - Any other beat is written into the merge buffer and released when the gap before it closes.
-- When a parent fails (an error beat or a timeout notice for one of its tags), the port gets the beats already due, then one beat of status CA with no enabled lane, ``cpl_eop`` set and the bytes still owed. Later beats of the parent's tags are dropped, its buffered beats are discarded, and its remaining pieces are not issued. A piece can still be issued in the few cycles between the failing beat or notice reaching the slice and the failure taking effect, and its completions are dropped. The parent, and the reservation of beats that never came, are freed only when all its pieces are issued or cancelled, every tag is released or retired and its last beat or CA has left.
+- When a parent fails (an error beat or a timeout notice for one of its tags), the port gets the beats already due, then one beat of status CA with no enabled lane, ``cpl_eop`` set and the bytes still owed. Later beats of the parent's tags are dropped, its buffered beats are discarded, and its remaining pieces are not issued. A piece can still be issued until the failing beat or notice passes stage 4, which waits while ``cpl{p}_ready`` holds the completion path, and its completions are dropped. The parent, and the reservation of beats that never came, are freed only when all its pieces are issued or cancelled, every tag is released or retired and its last beat or CA has left.
 
 The completion arbiter alternates between unsplit beats and UR completions of unmatched reads, and gives both strict priority over split completions.
 
@@ -194,7 +313,7 @@ Throughput and latency
      - unsplit headers, port always valid, fabric credits always returned
    * - completion beat rate
      - 995 permille or more
-     - fabric always sending, port always ready
+     - fabric always sending and port always ready, with the workload of the plan (Verification): split reads of two one-beat or two four-beat pieces answered in any order, and unsplit reads, at a fabric round trip of at most 100 cycles
    * - header latency
      - 6 cycles at most
      - header accepted to its first steered header presented
@@ -305,7 +424,7 @@ Registers:
      - read
      - 0
 
-Counters are 32 bits and hold at all ones. Slice registers are read at addresses 0x40 and up, the top's below 0x40. An unknown address reads as zero. Windows are written only through window writes.
+Counters are 32 bits and hold at all ones. Slice registers are read at addresses 0x40 and up, the top's below 0x40. An unknown address reads as zero. Windows are written only through window writes. A window's base, limit and target read back as written (granule codes 5 to 7 as written), with every other bit zero.
 
 A window is applied whole in one cycle in each slice. Before it is applied the slice holds new headers in stage 1 until stages 2 and 3 are empty, so every request is matched and steered entirely by the old or entirely by the new window. A write held in stage 3 for a posted credit therefore delays the window and its acknowledgement. The four slices apply the same write on different cycles, and the acknowledgement leaves only after the last of them.
 
@@ -314,12 +433,12 @@ Timeouts
 
 The tracker holds 1,024 tags, 256 for each slice, and learns of every read tag that is allocated and released. A tag that is still allocated ``TIMEOUT_TICKS`` ticks after its allocation times out between T and T plus two sweeps of 512 cycles and one tick. The slice then treats the tag as retired. A split parent fails. An unsplit read gets nothing from this block, because the requester's own completion timeout covers it. A retired tag is not reused until the tracker frees it one timeout period later. A notice carries a one-bit generation of the tag, and a notice of the wrong generation is ignored. A release carries the generation as well, and the tracker clears a tag only on a release of the generation it holds for that tag, so a release of an earlier allocation never ends a later one.
 
-Time advances on each edge of ``clk_ref``. A tag's deadline takes the ``TIMEOUT_TICKS`` of the sweep visit that stamps it, and a retired tag's wait for its free takes the value at its notice. Setting ``TIMEOUT_TICKS`` therefore affects tags allocated afterwards and tags not yet stamped.
+Time advances on each rising edge of ``clk_ref``. A tag's deadline takes the ``TIMEOUT_TICKS`` of the sweep visit that stamps it, and a retired tag's wait for its free takes the value at its notice. Setting ``TIMEOUT_TICKS`` therefore affects tags allocated afterwards and tags not yet stamped.
 
 Resets
 ------
 
-``rst_core_n`` resets every slice and the top's core logic. From its assertion ``req{p}_ready``, ``req{p}_np_ready``, ``cfg_in_ready``, ``cpl{p}_valid`` and ``fab_link{p}_ready`` are low. After its release ``req{p}_ready`` and ``req{p}_np_ready`` of every port rise together with ``cfg_in_ready``, at the fourth ``clk_core`` edge. Windows return to disabled and ``TIMEOUT_TICKS`` to its reset value. Every tag, parent and buffer slot is free afterwards. The fabric drops completions in flight, as stated under fabric credits.
+``rst_core_n`` resets every slice and the top's core logic. From its assertion ``req{p}_ready``, ``req{p}_np_ready``, ``cfg_in_ready``, ``cfg_out_valid``, ``cpl{p}_valid`` and ``fab_link{p}_ready`` are low. After its release ``req{p}_ready`` and ``req{p}_np_ready`` of every port rise together with ``cfg_in_ready``, at the fourth ``clk_core`` edge. Windows return to disabled and ``TIMEOUT_TICKS`` to its reset value. Every tag, parent and buffer slot is free afterwards. The fabric drops completions in flight, as stated under fabric credits. The reset also ends an answer in progress on ``cfg_out``. A B answer whose first word left before the assertion gets no data word, and the receiver drops it.
 
 ``rst_ref_n`` alone stops time. Its assertion can advance time by one tick. No tag times out early, and time continues from its last value once ``clk_ref`` runs again. Core traffic carries on unchanged.
 
@@ -338,7 +457,7 @@ Outcomes where requests meet
    * - back-to-back beats of one parent
      - one beat a cycle is accepted, and each is judged against the state left by the one before
    * - a beat against a timeout notice for its tag
-     - whichever reaches the tag lookup first decides: a beat after the notice is dropped; a notice after the tag ended is ignored. In one cycle the notice counts first
+     - whichever reaches the tag lookup first decides: a beat after the notice is dropped; a notice after the tag ended is ignored (the read completes and ``STAT_TIMEOUT`` does not count), and its event word may or may not be sent. In one cycle the notice counts first
    * - release against allocation of one tag
      - a tag freed in a cycle can be allocated from the next one; the tracker sees the release first
    * - buffer write against read of one bank
@@ -351,7 +470,6 @@ Outcomes where requests meet
 Known weaknesses
 ----------------
 
-- A timeout event can be lost. The tracker sends a notice at once, but when it already holds two events for the slice it keeps the event owed and reports it at a later sweep visit. If the slice ends the tag with its last beat before the notice arrives, the release clears the tag in the tracker and the owed event is never reported, nor counted in ``TIMEOUT_COUNT``.
 - The configuration unit waits without a time limit for every slice to apply a window write and for the slice named to answer a register read. A slice that never answers stops ``cfg_in`` for good, although timeout events still leave on ``cfg_out``.
 
 Revisions

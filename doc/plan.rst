@@ -486,7 +486,7 @@ In functional mode the scan ports are the exception to the 50 ps step. A chain e
 Resets
 ------
 
-Control flops have a synchronous reset from their domain's synchronizer (``reset_sync``). Datapath registers, the window words and the tracker's stamp words take none. Only the synchronizer flops reset asynchronously, and they stay out of the scan chains. Each slice takes ``rst_core_n`` from a synchronizer of its own at the top, so that its reset pin is reached by a clocked path, and synchronizes it again. The top's own units take the core reset through one more register, which keeps their reset tree off the path to ``cfg_in_ready``. ``req_ready``, ``req_np_ready``, ``cfg_in_ready``, ``cpl_valid`` and ``fab_link_ready`` fall at the assertion of ``rst_core_n``. A reset of ``clk_core`` frees every tag, parent and slot, so the fabric drops the completions of requests issued before ``fab_link_ready`` fell. A reset of ``clk_ref`` alone only pauses time.
+Control flops have a synchronous reset from their domain's synchronizer (``reset_sync``). Datapath registers, the window words and the tracker's stamp words take none. Only the synchronizer flops reset asynchronously, and they stay out of the scan chains. Each slice takes ``rst_core_n`` from a synchronizer of its own at the top, so that its reset pin is reached by a clocked path, and synchronizes it again. The top's own units take the core reset through one more register, which keeps their reset tree off the path to ``cfg_in_ready``. ``req_ready``, ``req_np_ready``, ``cfg_in_ready``, ``cfg_out_valid``, ``cpl_valid`` and ``fab_link_ready`` fall at the assertion of ``rst_core_n``. At the top, ``cfg_in_ready`` and ``cfg_out_valid`` are gated by the synchronizer's output, because the flops behind them clear one edge later. A reset of ``clk_core`` frees every tag, parent and slot, so the fabric drops the completions of requests issued before ``fab_link_ready`` fell. A reset of ``clk_ref`` alone only pauses time.
 
 Scan
 ----
