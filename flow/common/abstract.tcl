@@ -12,6 +12,10 @@ if {[info exists ::env(ABSTRACT_DB)]} {
   set source_db $::env(ABSTRACT_DB)
   set views_dir [file dirname $source_db]
 }
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views_dir $::env(VIEWS_DIR)
+  file mkdir $views_dir
+}
 set routed [info exists ::env(ABSTRACT_SPEF)]
 if {$routed} {
   set clock_tree_built 1
@@ -19,8 +23,13 @@ if {$routed} {
 
 # TIMING VIEW CONSTRAINTS
 # The model leaves out the setup arc of an input under a false path from it, so
-# the views take the constraints' view mode, which has none of the layout's.
+# the views for sign-off and hand-off take the constraints' view mode, which
+# has none of the layout's. The views that the top is laid out on take the
+# layout mode (VIEW_MODE=flow), as the top's own constraints do there.
 set mode view
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+}
 
 # The model would count the driving cell of the clock port into every arc, so
 # the view is written from a copy of the constraints without driving cells.
