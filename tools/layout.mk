@@ -49,12 +49,14 @@ $(SLICE_LAYOUT)/8_place.odb: $(SLICE_LAYOUT)/7_spares.odb
 	$(call run_stage,slice,place)
 
 # The top is placed on the slice's abstract: its LEF and a timing view a
-# corner, each corner in a session of its own.
+# corner, each corner in a session of its own, in the layout mode.
 $(SLICE_LAYOUT)/mattoon_slice_SS.lib: $(SLICE_LAYOUT)/8_place.odb
-	$(call run_stage,slice,abstract)
+	mkdir -p $(@D)/logs
+	VIEW_MODE=flow $(slice_layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/common/abstract.tcl \
+	  > $(@D)/logs/abstract.log 2>&1 || { tail -20 $(@D)/logs/abstract.log; exit 1; }
 $(SLICE_LAYOUT)/mattoon_slice_FF.lib: $(SLICE_LAYOUT)/8_place.odb
 	mkdir -p $(@D)/logs
-	CORNER=FF $(slice_layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/common/abstract.tcl \
+	CORNER=FF VIEW_MODE=flow $(slice_layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/common/abstract.tcl \
 	  > $(@D)/logs/abstract_FF.log 2>&1 || { tail -20 $(@D)/logs/abstract_FF.log; exit 1; }
 $(SLICE_LAYOUT)/mattoon_slice.lef: $(SLICE_LAYOUT)/mattoon_slice_SS.lib
 
@@ -185,15 +187,30 @@ $(SLICE_FINAL)/mattoon_slice.lef: $(SLICE_FINAL)/mattoon_slice_SS.lib
 
 SLICE_VIEWS := $(SLICE_FINAL)/mattoon_slice.lef $(addprefix $(SLICE_FINAL)/mattoon_slice_,SS.lib TT.lib FF.lib)
 
+# The top is laid out on views of the same routed slice in the layout mode,
+# as its own constraints are there. They lack only the setup arcs of the
+# scan inputs, which the layout mode leaves false.
+SLICE_LAYOUT_VIEWS_DIR := $(SLICE_FINAL)/layout_views
+$(SLICE_LAYOUT_VIEWS_DIR)/mattoon_slice_%.lib: $(SLICE_FINAL)/mattoon_slice.odb $(SLICE_FINAL)/mattoon_slice.spef
+	mkdir -p $(@D)/logs
+	CORNER=$* VIEW_MODE=flow VIEWS_DIR=$(@D) ABSTRACT_DB=$(SLICE_FINAL)/mattoon_slice.odb \
+	  ABSTRACT_SPEF=$(SLICE_FINAL)/mattoon_slice.spef \
+	  $(slice_layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/common/abstract.tcl \
+	  > $(@D)/logs/abstract_$*.log 2>&1 || { tail -20 $(@D)/logs/abstract_$*.log; exit 1; }
+$(SLICE_LAYOUT_VIEWS_DIR)/mattoon_slice.lef: $(SLICE_LAYOUT_VIEWS_DIR)/mattoon_slice_SS.lib
+
+SLICE_LAYOUT_VIEWS := $(SLICE_LAYOUT_VIEWS_DIR)/mattoon_slice.lef \
+  $(addprefix $(SLICE_LAYOUT_VIEWS_DIR)/mattoon_slice_,SS.lib TT.lib FF.lib)
+
 # TOP TO GDS
 # The top that goes to GDS is floorplanned and placed again on the routed
 # slice's views, in a folder of its own; the one in $(TOP_LAYOUT) stays the
 # early start on the placed views.
 TOP_FINAL_LAYOUT := build/top/layout_final
 top_final_layout_env = $(top_layout_env) RESULTS_DIR=$(TOP_FINAL_LAYOUT) REPORTS_DIR=$(TOP_FINAL_LAYOUT)/reports \
-  SLICE_ABSTRACT_DIR=$(SLICE_FINAL) FINAL_DIR=$(TOP_FINAL) $(TOP_TOOL_OPTIONS)
+  SLICE_ABSTRACT_DIR=$(SLICE_LAYOUT_VIEWS_DIR) FINAL_DIR=$(TOP_FINAL) $(TOP_TOOL_OPTIONS)
 
-$(TOP_FINAL_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) build/stamps/top_flow.sha $(SLICE_VIEWS)
+$(TOP_FINAL_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) build/stamps/top_flow.sha $(SLICE_LAYOUT_VIEWS) $(SLICE_VIEWS)
 	$(call run_stage,top_final,floorplan)
 $(TOP_FINAL_LAYOUT)/2_pins.odb: $(TOP_FINAL_LAYOUT)/1_floorplan.odb
 	$(call run_stage,top_final,pins)
