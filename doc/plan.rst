@@ -589,12 +589,13 @@ Verification
 RTL freeze
 ----------
 
-The RTL is frozen at commit 39efbdd. The first freeze, at commit f1ecb2c, carried two defects and a missed goal that the first full sign-off and the work after it turned up, and the slice's size left no room for them. Four changes followed, each with its reason in its commit message:
+The RTL is frozen at commit d9f41d1, and the slice's at commit 39efbdd. The first freeze, at commit f1ecb2c, carried two defects and a missed goal that the first full sign-off and the work after it turned up, and the slice's size left no room for them. Five changes followed, each with its reason in its commit message:
 
 - The slice has 12 windows instead of 16 (commit 84d1b37), the count within the specification's 12 to 24 nearest its cell estimate, so that the fixes below and the arbiter ECO fit under sign-off's ceiling of 84,000 synthesized cells.
 - Unmatched reads take an entry of the non-posted queue (commit f6eac4d), so a posted write no longer waits behind them (Request path).
 - The tracker clears a tag only on a release of the generation it holds (commit daf6f5e), and an assertion fails if any other release arrives (Top units).
 - The release engine's drain queue holds sixteen drains instead of eight (commit 39efbdd), which takes the beat rate with split reads answered out of order from 982 to 995 permille at seed 1 (Completion beat rate).
+- ``cfg_out_valid`` is gated by the core reset synchronizer (commit d9f41d1), so no word leaves on ``cfg_out`` while ``rst_core_n`` is asserted (Resets). Only the top's configuration unit changed.
 
 On the frozen RTL the testbench passes all twelve runs (``make bench``): header rate 1000 permille, beat rate 995 as ``workload`` then measured it (one stream, from cycle 500), header and completion latencies of 5 cycles. Measured as under Verification, the beat rate is 988. Both netlists are proved equal to the RTL (``make eqcheck-slice``, ``make eqcheck-top``).
 
