@@ -546,3 +546,73 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 0
      - 44,308
      - ``18-release-1.0.rst``
+   * - release 1.1 run, top on the view-mode slice views
+     - top
+     - global route, stopped on congestion
+     - -45 (tree stage)
+     - -1,205 (tree stage)
+     - -
+     - congestion error
+     - -
+     - 38,099 (tree stage)
+     - ``19-release-1.1.rst``
+   * - old RTL on the view-mode views (scratch)
+     - top
+     - global route
+     - -36
+     - -941
+     - -8.9 (FF)
+     - 0
+     - -
+     - 43,173
+     - ``19-release-1.1.rst``
+   * - new RTL on the layout-mode views (scratch)
+     - top
+     - GDS
+     - +9.5 (layout)
+     - 0
+     - +0.9 (layout, FF)
+     - 0
+     - 0
+     - 43,519
+     - ``19-release-1.1.rst``
+   * - release 1.1, slice
+     - slice
+     - SIGNOFF PASS
+     - +7.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 100,128
+     - ``19-release-1.1.rst``
+   * - release 1.1, top
+     - top
+     - SIGNOFF OPEN (ir, goals)
+     - +4.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 43,519
+     - ``19-release-1.1.rst``
+   * - release 1.1, ECO slice
+     - slice
+     - SIGNOFF PASS
+     - +5.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 100,148
+     - ``19-release-1.1.rst``
+   * - release 1.1, ECO top
+     - top
+     - SIGNOFF OPEN (frozen, ir, goals)
+     - +4.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 43,519
+     - ``19-release-1.1.rst``
