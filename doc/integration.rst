@@ -78,7 +78,7 @@ Clocks and resets
 
 The constraints assume 30 ps of setup and 10 ps of hold uncertainty on both clocks, and on-chip variation of 5% on cells and wires (10% on the SRAMs' cells). The assertion of each reset must reach every reset synchronizer within one core period, which the constraints hold as a 1,000 ps maximum delay from the pin, those in the slices included. The release has no timing check from the pin, because each synchronizer releases on two edges of its own clock.
 
-The block's clock tree starts at its ``clk_core`` pin. In the top's sign-off run of the release 1.0 (run record Release 1.0) the mean ``clk_core`` arrival at the top's registers was 493 ps at SS, 374 ps at TT and 307 ps at FF, and the mean ``clk_ref`` arrival 30 ps, 22 ps and 17 ps. The worst register clock slew was 29.3 ps. The chip's clock tree should balance the block's pin against these arrivals, since every port budget below counts from them.
+The block's clock tree starts at its ``clk_core`` pin. In the top's sign-off run of the release 1.1 (run record Release 1.1) the mean ``clk_core`` arrival at the top's registers was 515 ps at SS, 387 ps at TT and 315 ps at FF, and the mean ``clk_ref`` arrival 30 ps, 21 ps and 17 ps. The worst register clock slew was 27.4 ps. The chip's clock tree should balance the block's pin against these arrivals, since every port budget below counts from them.
 
 Port budgets
 ------------
@@ -150,7 +150,7 @@ The specification allows a static drop of 3% per rail. The drops of the two leve
      - 2.2%
      - VDD 2.343%, VSS 2.320%, over the share (run record Top IR drop)
 
-The figures come from the release run (run record Release 1.0). Together the two levels drop 3.09% on VDD and 3.08% on VSS, over the specification's 3%, so the block's supply is not signed off. The ECO revision gives the same figures within 0.005%. The shares are the sign-off limits of each level. The drops are estimates, because the SRAMs' power is the specification's figure rather than a characterized one. The slice drew 90.3 mW in the workload at TT in the same run.
+The figures come from the release run (run record Release 1.1). Together the two levels drop 3.09% on VDD and 3.08% on VSS, over the specification's 3%, so the block's supply is not signed off. The ECO revision gives the same figures within 0.005%. The shares are the sign-off limits of each level. The drops are estimates, because the SRAMs' power is the specification's figure rather than a characterized one. The slice drew 90.3 mW in the workload at TT in the same run.
 
 The top's IR-drop analysis feeds at 105 VDD and 105 VSS bumps of 16 um in a checkerboard at a 35 um pitch, with one bump column over each merge-buffer column, so that every point of the strip is within 35 um of a bump of each rail. The feed points are the M9 straps under each bump (``signoff/top_bumps.toml``, written by ``make bumps``). A chip whose bump map differs must run that analysis again with its own bumps, since the drops of the block and its slices share the 3%.
 
@@ -217,7 +217,7 @@ Hand-off files
      - the routed netlist without taps and fillers, copied
    * - ``DESIGN.lef``, ``DESIGN_SS.lib``, ``DESIGN_TT.lib``, ``DESIGN_FF.lib``
      - ``build/handoff/REV/LEVEL/``
-     - the slice's are the views that the top was laid out and signed off on, copied. The top's are written by ``make handoff`` in the same way, one corner a session, with the slice's views loaded
+     - the slice's are the views that the top was signed off on, copied. The top's are written by ``make handoff`` in the same way, one corner a session, with the slice's views loaded
    * - ``DESIGN_SS.spef``, ``DESIGN_TT.spef``, ``DESIGN_FF.spef``
      - ``build/handoff/REV/LEVEL/``
      - sign-off's extraction of each corner, copied from the run folder
@@ -243,13 +243,15 @@ Notes on the views:
 
 - Times in the SDC files and the Liberty views are in ps, the unit of the kit's libraries, and capacitances in fF.
 - The SDC files name a reference register for the port budgets, the one nearest the mean clock arrival. Read back into a timing session at SS, both modes of both levels gave the same summaries as the constraints did.
-- The Liberty views are written in the constraints' layout mode (functional, with ``scan_en`` free), from constraints without driving cells, as the slice's always were. The router warns that the top's model leaves out path exceptions given with ``-to`` or ``-through``, so the model can be tighter than the constraints. Of the layout mode's exceptions, the only one on a path to or from a top port is the false setup path to ``scan_out[101:6]``.
+- The Liberty views are written in the constraints' view mode, from constraints without driving cells. It is the functional mode with ``scan_en`` free and without the layout's hold margin and false paths, so every input has a setup and a hold arc, ``scan_in`` and ``scan_en`` included. The router warns that the top's model leaves out path exceptions given with ``-to`` or ``-through``, so the model can be tighter than the constraints.
+- ``scan_en`` reaches every scan flop, so its setup arc is longer than the core period: 1,379 ps at SS and 673 ps at FF in the slice's views. The top's views give 4,752 ps at SS and 2,305 ps at FF. It must settle more than one core period before a capturing edge.
+- The top itself was laid out on views of the same routed slice written in the layout mode, which lack only the setup arcs of the slice's ``scan_in`` and ``scan_en``. Those paths are false in the top's layout mode, so the layout timed the same paths with either.
 - The kit has one set of extraction rules, and sign-off's extractions at the three corners are the same file (compared byte for byte in the base run).
 
 Timing of the hand-off
 ----------------------
 
-``make handoff`` ran at the end of the release run of commit b0289da (run record Release 1.0) and wrote the views of both revisions. Worst slack in ps of the base revision from its summaries, beside sign-off's in the same run:
+``make handoff`` ran at the end of the release run of commit 51ae214 (run record Release 1.1) and wrote the views of both revisions. Worst slack in ps of the base revision from its summaries, beside sign-off's in the same run:
 
 .. list-table::
    :header-rows: 1
@@ -262,37 +264,37 @@ Timing of the hand-off
    * - func SS
      - +5.8 / +7.6
      - +26.6 / +26.6
-     - +5.4 / +6.5
-     - +31.9 / +31.9
+     - +2.5 / +4.5
+     - +33.5 / +33.5
    * - func TT
      - +150.5 / +148.7
      - +15.9 / +15.9
-     - +133.0 / +146.0
-     - +19.5 / +19.5
+     - +137.2 / +137.2
+     - +20.6 / +20.6
    * - func FF
      - +199.9 / +207.4
      - +8.9 / +8.7
-     - +192.8 / +215.3
-     - +11.3 / +11.3
+     - +206.0 / +211.2
+     - +12.3 / +12.2
    * - shift SS
      - +692.3 / +692.3
      - +26.6 / +26.6
-     - +424.8 / +424.8
-     - +31.9 / +31.9
+     - +306.0 / +306.0
+     - +33.5 / +33.5
    * - shift TT
      - +791.6 / +791.6
      - +15.9 / +15.9
-     - +597.3 / +597.2
-     - +19.5 / +19.5
+     - +516.6 / +516.7
+     - +20.6 / +20.6
    * - shift FF
      - +844.6 / +844.5
      - +8.9 / +8.7
-     - +692.5 / +692.4
-     - +11.3 / +11.3
+     - +633.7 / +633.7
+     - +12.3 / +12.2
 
 No summary counts an electrical violation. The ECO revision's summaries give the same figures at the top, and at the slice func setup +5.4 ps at SS and +149.0 ps at TT against sign-off's +5.7 and +149.5, with the rest as in the base.
 
-Where the two columns differ, the worst path starts or ends at a port in both sessions. The port budgets count from a reference register that the constraints pick as they are read, and our session and sign-off pick different registers, so the budgets move by up to 22.5 ps (top, func FF). Every hold slack and every setup slack in shift mode agree within 0.2 ps. The hand-off's reports therefore stand beside sign-off's checks and never in their place.
+Where the two columns differ, the worst path starts or ends at a port in both sessions. The port budgets count from a reference register that the constraints pick as they are read, and our session and sign-off pick different registers, so the budgets move by up to 7.5 ps (slice, func FF). Every hold slack and every setup slack in shift mode agree within 0.2 ps. The hand-off's reports therefore stand beside sign-off's checks and never in their place.
 
 Not yet done or checked:
 
