@@ -64,9 +64,9 @@ The ECO top is the routed base top with the ECO slice in place (`make eco-top`),
 - The completion beat rate is 988 permille in the base and 987 in the ECO revision, the least of three traffic streams, against 995. Six builds were tried, and the drain queue of sixteen took one stream from 982 to 995; what limits the rest is a drain queue that still fills and a merge buffer that grows in some windows (*Completion beat rate*). Meeting 995 on every stream needs the release engine to keep each parent's request fields once instead of in every queue entry, which needs a review of its own.
 - The ECO top's frozen check does not run (pending, `tool:`); the slice LEF comparison of its make rule stands in.
 - At the top, hold is repaired on estimated wires before routing and the output ports come out padded 30 to 90 ps past need, which crowds the port bands. The closing repair makes room only where a path fails (*Closing repair of the top*).
-- The top's repair steps are sensitive to inputs that change no timed path. Laid out on the view-mode slice views, whose only added arcs are false in the layout mode, the top took about 3,000 more hold buffers and failed global routing in the south port band (*Release 1.1*). The top is laid out on layout-mode views instead, and nothing yet keeps a small change elsewhere from tipping it the same way.
+- The top's repair steps are sensitive to inputs that change no timed path. Laid out on the view-mode slice views, whose only added arcs are false in the layout mode, the top took about 6,700 more hold buffers and failed global routing in the south port band (*Release 1.1*). The top is laid out on layout-mode views instead, and nothing yet keeps a small change elsewhere from tipping it the same way.
 - Sign-off's drc draws 95 of the slice's 475 windows and 432 of the top's 2,160; the others are unchecked.
-- A sign-off run peaks between 26 and 34 GB summed over its processes, so no other sign-off runs beside it.
+- A sign-off run peaks between 27 and 36 GB summed over its processes, so no other sign-off runs beside it.
 - Known weaknesses of the frozen RTL are listed in `doc/plan.rst` (RTL freeze) and in the interface note.
 
 ## Building
