@@ -431,7 +431,7 @@ A window is applied whole in one cycle in each slice. Before it is applied the s
 Timeouts
 --------
 
-The tracker holds 1,024 tags, 256 for each slice, and learns of every read tag that is allocated and released. A tag that is still allocated ``TIMEOUT_TICKS`` ticks after its allocation times out between T and T plus two sweeps of 512 cycles and one tick. The slice then treats the tag as retired. A split parent fails. An unsplit read gets nothing from this block, because the requester's own completion timeout covers it. A retired tag is not reused until the tracker frees it one timeout period later. A notice carries a one-bit generation of the tag, and a notice of the wrong generation is ignored. A release carries the generation as well, and the tracker clears a tag only on a release of the generation it holds for that tag, so a release of an earlier allocation never ends a later one.
+The tracker holds 1,024 tags, 256 for each slice, and learns of every read tag that is allocated and released. A tag that is still allocated ``TIMEOUT_TICKS`` ticks after its allocation times out between T and T plus two sweeps of 512 cycles and one tick. The slice then treats the tag as retired. The tracker sends the notice to the slice at once. Its event word of code C waits in the tracker, which holds two such words for each slice. When the tracker already holds two for the slice, the event is kept with the tag and handed on at a later sweep visit that finds room, so the word can leave a sweep or more after the notice, and the tag's free waits for it. A split parent fails. An unsplit read gets nothing from this block, because the requester's own completion timeout covers it. A retired tag is not reused until the tracker frees it one timeout period later. A notice carries a one-bit generation of the tag, and a notice of the wrong generation is ignored. A release carries the generation as well, and the tracker clears a tag only on a release of the generation it holds for that tag, so a release of an earlier allocation never ends a later one.
 
 Time advances on each rising edge of ``clk_ref``. A tag's deadline takes the ``TIMEOUT_TICKS`` of the sweep visit that stamps it, and a retired tag's wait for its free takes the value at its notice. Setting ``TIMEOUT_TICKS`` therefore affects tags allocated afterwards and tags not yet stamped.
 

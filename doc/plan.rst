@@ -621,7 +621,8 @@ On the frozen RTL the testbench passes all twelve runs (``make bench``): header 
 The RTL is frozen with these known shortfalls, each listed in the README:
 
 - The beat rate misses 995 permille. Over three traffic streams measured after the merge buffer has filled, it is 988 at seed 1, the seed of the sign-off's workload run, and 985 to 992 over ten seeds (Completion beat rate, Beat rate over several traffic streams).
-- The configuration unit waits without end for a slice that never answers, and a timeout notice owed to a tag that ends early is dropped (Mattoon-P2P interface, Known weaknesses).
+- The configuration unit waits without end for a slice that never answers (Mattoon-P2P interface, Known weaknesses).
+- A timeout notice that reaches a tag after its read has ended is ignored, and its event word may or may not be sent (Mattoon-P2P interface, Outcomes where requests meet).
 
 After the freeze, an RTL change needs a reason from a report, a review or a failing test, given in its commit message, and the bench, the mutant draws and the layout runs are repeated on it.
 
