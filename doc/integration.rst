@@ -78,7 +78,7 @@ Clocks and resets
 
 The constraints assume 30 ps of setup and 10 ps of hold uncertainty on both clocks, and on-chip variation of 5% on cells and wires (10% on the SRAMs' cells). The assertion of each reset must reach every reset synchronizer within one core period, which the constraints hold as a 1,000 ps maximum delay from the pin, those in the slices included. The release has no timing check from the pin, because each synchronizer releases on two edges of its own clock.
 
-The block's clock tree starts at its ``clk_core`` pin. In the top's sign-off run of the release 1.1 (run record Release 1.1) the mean ``clk_core`` arrival at the top's registers was 515 ps at SS, 387 ps at TT and 315 ps at FF, and the mean ``clk_ref`` arrival 30 ps, 21 ps and 17 ps. The worst register clock slew was 27.4 ps. The chip's clock tree should balance the block's pin against these arrivals, since every port budget below counts from them.
+The block's clock tree starts at its ``clk_core`` pin. In the top's sign-off run of commit 2a55bcb (run record Slice stacks at the top) the mean ``clk_core`` arrival at the top's registers was 489 ps at SS, 369 ps at TT and 301 ps at FF, and the mean ``clk_ref`` arrival 29 ps, 21 ps and 17 ps. The worst register clock slew was 27.4 ps. The chip's clock tree should balance the block's pin against these arrivals, since every port budget below counts from them.
 
 Port budgets
 ------------
@@ -133,7 +133,7 @@ The port presents a read only while ``req{p}_np_ready`` is high. The byte count 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are straps on M9, 1.8 um wide, one of each rail every 5.616 um across the whole strip (191 on VDD and 192 on VSS in the routed top). Inside, an M8/M9 mesh reaches the slices' supply pins, which are M5 straps, 0.12 um wide, one of each rail every 5.4 um (45 of each in the slice's LEF).
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are straps on M9, 1.8 um wide, one of each rail every 5.616 um across the whole strip (191 on VDD and 192 on VSS in the routed top). Inside, an M8/M9 mesh reaches the slices' supply pins, which are M5 straps, 0.12 um wide, one of each rail every 5.4 um (45 of each in the slice's LEF), through a via stack of 22 cuts a layer wherever an M8 strap of the same rail crosses them.
 
 The specification allows a static drop of 3% per rail. The drops of the two levels add, so the limit is shared between them:
 
@@ -148,9 +148,9 @@ The specification allows a static drop of 3% per rail. The drops of the two leve
      - VDD 0.743%, VSS 0.761%
    * - top
      - 2.2%
-     - VDD 2.343%, VSS 2.320%, over the share (run record Top IR drop)
+     - VDD 2.169%, VSS 2.078% (run record Slice stacks at the top)
 
-The figures come from the release run (run record Release 1.1). Together the two levels drop 3.09% on VDD and 3.08% on VSS, over the specification's 3%, so the block's supply is not signed off. The ECO revision gives the same figures within 0.005%. The shares are the sign-off limits of each level. The drops are estimates, because the SRAMs' power is the specification's figure rather than a characterized one. The slice drew 90.3 mW in the workload at TT in the same run.
+The slice's figures come from the release run of release 1.1 (run record Release 1.1), the top's from the run of commit 2a55bcb, which kept that slice run. Together the two levels drop 2.91% on VDD and 2.84% on VSS, within the specification's 3%. The ECO revision gives the same figures within 0.005%. The shares are the sign-off limits of each level. The drops are estimates, because the SRAMs' power is the specification's figure rather than a characterized one. The slice drew 90.3 mW in the workload at TT in the same run.
 
 The top's IR-drop analysis feeds at 105 VDD and 105 VSS bumps of 16 um in a checkerboard at a 35 um pitch, with one bump column over each merge-buffer column, so that every point of the strip is within 35 um of a bump of each rail. The feed points are the M9 straps under each bump (``signoff/top_bumps.toml``, written by ``make bumps``). A chip whose bump map differs must run that analysis again with its own bumps, since the drops of the block and its slices share the 3%.
 
@@ -244,14 +244,14 @@ Notes on the views:
 - Times in the SDC files and the Liberty views are in ps, the unit of the kit's libraries, and capacitances in fF.
 - The SDC files name a reference register for the port budgets, the one nearest the mean clock arrival. Read back into a timing session at SS, both modes of both levels gave the same summaries as the constraints did.
 - The Liberty views are written in the constraints' view mode, from constraints without driving cells. It is the functional mode with ``scan_en`` free and without the layout's hold margin and false paths, so every input has a setup and a hold arc, ``scan_in`` and ``scan_en`` included. The router warns that the top's model leaves out path exceptions given with ``-to`` or ``-through``, so the model can be tighter than the constraints.
-- ``scan_en`` reaches every scan flop, so its setup arc is longer than the core period: 1,379 ps at SS and 673 ps at FF in the slice's views. The top's views give 4,752 ps at SS and 2,305 ps at FF. It must settle more than one core period before a capturing edge.
+- ``scan_en`` reaches every scan flop, so its setup arc is longer than the core period: 1,379 ps at SS and 673 ps at FF in the slice's views. The top's views give 4,038 ps at SS and 1,960 ps at FF. It must settle more than one core period before a capturing edge.
 - The top itself was laid out on views of the same routed slice written in the layout mode, which lack only the setup arcs of the slice's ``scan_in`` and ``scan_en``. Those paths are false in the top's layout mode, so the layout timed the same paths with either.
 - The kit has one set of extraction rules, and sign-off's extractions at the three corners are the same file (compared byte for byte in the base run).
 
 Timing of the hand-off
 ----------------------
 
-``make handoff`` ran at the end of the release run of commit 51ae214 (run record Release 1.1) and wrote the views of both revisions. Worst slack in ps of the base revision from its summaries, beside sign-off's in the same run:
+``make handoff`` ran at the end of the run of commit 2a55bcb (run record Slice stacks at the top) and wrote the views of both revisions. Worst slack in ps of the base revision from its summaries, beside sign-off's in the same run:
 
 .. list-table::
    :header-rows: 1
@@ -264,37 +264,37 @@ Timing of the hand-off
    * - func SS
      - +5.8 / +7.6
      - +26.6 / +26.6
-     - +2.5 / +4.5
-     - +33.5 / +33.5
+     - +4.8 / +5.5
+     - +21.7 / +21.7
    * - func TT
      - +150.5 / +148.7
      - +15.9 / +15.9
-     - +137.2 / +137.2
-     - +20.6 / +20.6
+     - +125.1 / +149.8
+     - +17.2 / +17.1
    * - func FF
      - +199.9 / +207.4
      - +8.9 / +8.7
-     - +206.0 / +211.2
-     - +12.3 / +12.2
+     - +179.9 / +219.6
+     - +9.3 / +9.3
    * - shift SS
      - +692.3 / +692.3
      - +26.6 / +26.6
-     - +306.0 / +306.0
-     - +33.5 / +33.5
+     - +454.6 / +454.5
+     - +21.7 / +21.7
    * - shift TT
      - +791.6 / +791.6
      - +15.9 / +15.9
-     - +516.6 / +516.7
-     - +20.6 / +20.6
+     - +616.1 / +616.0
+     - +17.2 / +17.1
    * - shift FF
      - +844.6 / +844.5
      - +8.9 / +8.7
-     - +633.7 / +633.7
-     - +12.3 / +12.2
+     - +703.9 / +703.9
+     - +9.3 / +9.3
 
 No summary counts an electrical violation. The ECO revision's summaries give the same figures at the top, and at the slice func setup +5.4 ps at SS and +149.0 ps at TT against sign-off's +5.7 and +149.5, with the rest as in the base.
 
-Where the two columns differ, the worst path starts or ends at a port in both sessions. The port budgets count from a reference register that the constraints pick as they are read, and our session and sign-off pick different registers, so the budgets move by up to 7.5 ps (slice, func FF). Every hold slack and every setup slack in shift mode agree within 0.2 ps. The hand-off's reports therefore stand beside sign-off's checks and never in their place.
+Where the two columns differ, the worst path starts or ends at a port in both sessions. The port budgets count from a reference register that the constraints pick as they are read, and our session and sign-off pick different registers, so the budgets move. At the slice they move by up to 7.5 ps (func FF). At the top the hand-off's worst setup at TT and FF is on the fabric outputs of slice 3 (``fab_req3_hdr[204]``), 24.7 ps and 39.7 ps below sign-off's worst setup there; sign-off gives those outputs +174.6 ps and +220.3 ps. That gap has not been traced further. Every hold slack and every setup slack in shift mode agree within 0.2 ps. The hand-off's reports therefore stand beside sign-off's checks and never in their place.
 
 Not yet done or checked:
 

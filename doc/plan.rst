@@ -387,7 +387,7 @@ The standard-cell figures are planning estimates. The workload's power run gave 
 
 The specification allows 3% static drop per rail, 21 mV at 0.7 V. The drops of the two levels add, so we share the limit as 0.8% (5.6 mV) in the slice and 2.2% (15.4 mV) at the top. The top carries the whole block's current from its bumps, while the slice only spreads it from its straps.
 
-Grid. The slice has M1 and M2 rails on every row and VDD/VSS strap pairs on M5 every 5.4 um, which are its supply pins (``flow/slice/pdn.tcl``, 45 pairs in the frozen slice's LEF and DEF). The top runs an M8/M9 mesh over the whole strip and reaches the slice straps through M6/M7 stacks. Its analysis feeds at strap points under each bump pad, with bumps on each rail at most 50 um apart and one over each merge-buffer column.
+Grid. The slice has M1 and M2 rails on every row and VDD/VSS strap pairs on M5 every 5.4 um, which are its supply pins (``flow/slice/pdn.tcl``, 45 pairs in the frozen slice's LEF and DEF). The top runs an M8/M9 mesh over the whole strip and reaches the slice straps through M6/M7 stacks, with 22 single cuts on each of V5, V6 and V7 at an 80 nm pitch under each M8 strap (run record Slice stacks at the top). Its analysis feeds at strap points under each bump pad, with bumps on each rail at most 50 um apart and one over each merge-buffer column.
 
 The slice's local drop is set by the strap pitch. From the kit's layer resistances (M1 and M2 rails in parallel, 27.9 ohm/um; M4 macro supply stripes about 5.1 ohm/um; 46 ohm in the via stack from M2 to M5) and the planning densities at 0.7 V (0.74 W/mm2 over the cells, 2.57 W/mm2 over a merge-buffer macro):
 

@@ -616,3 +616,53 @@ One row for each run that decided something. Slack is at the slow corner, in ps;
      - 0
      - 43,519
      - ``19-release-1.1.rst``
+   * - bar-via slice stacks (scratch)
+     - top
+     - GDS, ir alone
+     - -2.0 (layout)
+     - -2.0
+     - +5.4 (layout, FF)
+     - 0
+     - -
+     - 44,413
+     - ``20-top-slice-stacks.rst``
+   * - slice stacks of 22 single cuts (scratch)
+     - top
+     - GDS, ir alone
+     - +8.6 (layout)
+     - 0
+     - +2.0 (layout, FF)
+     - 0
+     - -
+     - 44,971
+     - ``20-top-slice-stacks.rst``
+   * - slice stacks of 21 single cuts (scratch)
+     - top
+     - GDS, ir alone
+     - +15.1 (layout)
+     - 0
+     - +5.2 (layout, FF)
+     - 0
+     - -
+     - 45,707
+     - ``20-top-slice-stacks.rst``
+   * - commit 2a55bcb, top
+     - top
+     - SIGNOFF OPEN (goals)
+     - +5.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 44,971
+     - ``20-top-slice-stacks.rst``
+   * - commit 2a55bcb, ECO top
+     - top
+     - SIGNOFF OPEN (frozen, goals)
+     - +5.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 44,971
+     - ``20-top-slice-stacks.rst``

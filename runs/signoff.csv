@@ -63,19 +63,19 @@ top,bench_header_rate_permille,1000
 top,bench_workload_beat_start_ns,4168
 top,bench_workload_end_ns,6168
 top,bench_workload_header_start_ns,595
-top,cell_area_um2,5173.99
+top,cell_area_um2,5319.08
 top,core_area_um2,207556
 top,die_area_um2,213053
 top,excepted_endpoints,52
 top,exceptions,8
-top,hold_slack_ns,0.012249
+top,hold_slack_ns,0.009273
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,390.685
-top,setup_slack_ns,0.004495
+top,power_mw,391.546
+top,setup_slack_ns,0.005499
 top,synth_cells,19481
 top,timed_endpoints,32990
-top,wire_length_um,654443
+top,wire_length_um,714916
 top_eco,bench_aging_grants,16
 top_eco,bench_beat_rate_in_order_permille,1000
 top_eco,bench_beat_rate_permille,987
@@ -89,16 +89,16 @@ top_eco,bench_header_rate_permille,1000
 top_eco,bench_workload_beat_start_ns,4168
 top_eco,bench_workload_end_ns,6168
 top_eco,bench_workload_header_start_ns,595
-top_eco,cell_area_um2,5173.99
+top_eco,cell_area_um2,5319.08
 top_eco,core_area_um2,207556
 top_eco,die_area_um2,213053
 top_eco,excepted_endpoints,52
 top_eco,exceptions,8
-top_eco,hold_slack_ns,0.012249
+top_eco,hold_slack_ns,0.009273
 top_eco,max_delays_ns,1
 top_eco,period_ns,1
-top_eco,power_mw,390.066
-top_eco,setup_slack_ns,0.004505
+top_eco,power_mw,390.924
+top_eco,setup_slack_ns,0.005509
 top_eco,synth_cells,19481
 top_eco,timed_endpoints,32990
-top_eco,wire_length_um,654443
+top_eco,wire_length_um,714916
