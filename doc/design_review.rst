@@ -63,7 +63,7 @@ Tests are runs of the top-level testbench (``+test=NAME``), model runs are those
      - An IR split of 1.0% in the slice and 2.0% at the top leaves the top too little. The top carries the whole block's current, about 1.2 W/mm2 and twice that over the merge buffer, from bumps up to 50 um apart, while the slice's own drop is a small part of its share.
      - serious
      - The split is 0.8% slice and 2.2% top. The top's analysis feeds at strap points under each bump pad, with bumps on each rail at most 50 um apart and one over each merge-buffer column.
-     - ``signoff`` ir at both levels, passes in the first full sign-off: slice 0.80% on VDD and 0.77% on VSS against 0.8%, top 1.86% and 1.80% against 2.2%, fed at the bumps; ``make check-ir`` adds them, 2.66% and 2.57% against 3%. These rest on the SRAMs' stated power and are estimates
+     - ``signoff`` ir at both levels, passes in the run of commit 2a55bcb: slice 0.74% on VDD and 0.76% on VSS against 0.8%, top 2.17% and 2.08% against 2.2%, fed at the bumps with each slice's current drawn (run record Slice stacks at the top); ``make check-ir`` adds them, 2.91% and 2.84% against 3%. The first full sign-off gave 1.86% and 1.80% at the top, on an earlier grid and layout (run record First full sign-off). These rest on the SRAMs' stated power and are estimates
    * - 11
      - Rows in the 12 um channels between slices are shorter than the stock tap step, so relay registers placed there have no well tap in reach.
      - serious
