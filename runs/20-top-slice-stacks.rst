@@ -111,7 +111,7 @@ Every own check passed in both revisions, the IR sum among them:
 
 The ECO revision's sum is 2.908% and 2.835%. Flat timing gave func setup +12.5 ps at SS (+13.0 ps in the ECO revision), hold +8.8 ps at FF (+8.9 ps) and port-register skew 25.5 ps against 30, on ``req1_hdr[68]`` into slice 1. The top's SLVT share is 17.03% and the whole block's 5.75%. Scan shift passed on all 126 chains of each revision.
 
-``make handoff`` wrote both revisions, 2.2 GB each, and ``make signoff`` ended without an error. The top's views give ``scan_en`` a setup arc of 4,038 ps at SS and 1,960 ps at FF. At TT and FF the hand-off's own timing sessions put the top's worst setup on the fabric outputs of slice 3, 24.7 and 39.7 ps below sign-off's worst setup there, because the port budgets count from a reference register that each session picks for itself (integration notes, Timing of the hand-off). That gap was not traced further.
+``make handoff`` wrote both revisions, 2.2 GB each, and ``make signoff`` ended without an error. The top's views give ``scan_en`` a setup arc of 4,038 ps at SS and 1,960 ps at FF. At TT and FF the hand-off's own timing sessions put the top's worst setup on the fabric outputs of slice 3, 24.7 and 39.7 ps below sign-off's worst setup there. The port budgets count from a reference register that each session picks for itself (integration notes, Timing of the hand-off), but whether that accounts for this gap was not traced.
 
 ``runs/signoff.csv`` is the clone's file after the run.
 

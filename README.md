@@ -65,6 +65,7 @@ The ECO top is the routed base top with the ECO slice in place (`make eco-top`),
 - The ECO top's frozen check does not run (pending, `tool:`); the slice LEF comparison of its make rule stands in.
 - At the top, hold is repaired on estimated wires before routing and the output ports come out padded 30 to 90 ps past need, which crowds the port bands. The closing repair makes room only where a path fails (*Closing repair of the top*).
 - The top's repair steps are sensitive to inputs that change no timed path. Laid out on the view-mode slice views, whose only added arcs are false in the layout mode, the top took about 6,700 more hold buffers and failed global routing in the south port band (*Release 1.1*). The top is laid out on layout-mode views instead, and nothing yet keeps a small change elsewhere from tipping it the same way. Changes to the slices' via stacks alone, which touch no timed path either, moved the top's layout setup at SS between -2.0 and +15.1 ps (*Slice stacks at the top*).
+- At TT and FF the hand-off's own timing sessions put the top's worst setup, on slice 3's fabric outputs, 24.7 and 39.7 ps below sign-off's worst setup; the cause has not been traced (integration notes, Timing of the hand-off).
 - Sign-off's drc draws 95 of the slice's 475 windows and 432 of the top's 2,160; the others are unchecked.
 - A sign-off run peaks between 25 and 36 GB summed over its processes, so no other sign-off runs beside it.
 - Known weaknesses of the frozen RTL are listed in `doc/plan.rst` (RTL freeze) and in the interface note.
